@@ -353,9 +353,9 @@ root. Root clock gates in ``u_clock_reset`` feed each unit, and each opens only 
    * - ``u_gate_config``
      - a configuration transfer
 
-Below the root gates the maps and the coincidence registers are gated by region of 32 positions, and the
-centroid, stub and record fields by slot, on the data they hold, so a partial-load crossing clocks only the
-regions and slots that have hits. Each FIFO entry is gated by its own write. Only the phase counter, the
+Below the root gates the maps and the coincidence registers are gated by region of 16 positions, the
+occupancy map of the latency ring by group of 32 slots, and the centroid, stub and record fields by slot, on
+the data they hold, so a partial-load crossing clocks only the regions and slots that have hits. Each FIFO entry is gated by its own write. Only the phase counter, the
 ``out_clk`` divider and output stage, the synchronizers, the FIFO pointers, the hit link staging register and the
 ring shift register run ungated. The share of flops behind a clock gate and the three workload powers are
 recorded with the runs.

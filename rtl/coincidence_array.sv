@@ -15,7 +15,8 @@ module coincidence_array #(
 );
 
   localparam int POSITIONS = 254;
-  localparam int REGIONS = 8;
+  localparam int REGIONS = 16;
+  localparam int REGION_WIDTH = 16;
   localparam int DISTANCE_WIDTH = $clog2(WINDOW_REACH + 1);
   localparam int SPAN = 2 ** DISTANCE_WIDTH;
   localparam int PADDED = POSITIONS + 2 * SPAN;
@@ -119,8 +120,8 @@ module coincidence_array #(
   end
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_near_region
-    localparam int LOW = 32 * region;
-    localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : 32;
+    localparam int LOW = REGION_WIDTH * region;
+    localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : REGION_WIDTH;
 
     assign seed_region_new[region] = |seed_map[LOW +: WIDTH];
 
@@ -178,8 +179,8 @@ module coincidence_array #(
   end
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_match_region
-    localparam int LOW = 32 * region;
-    localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : 32;
+    localparam int LOW = REGION_WIDTH * region;
+    localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : REGION_WIDTH;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -15,6 +15,8 @@ module hit_map_builder (
 
   localparam int POSITIONS = 254;
   localparam int REGIONS = 8;
+  localparam int GATE_REGIONS = 16;
+  localparam int GATE_WIDTH = 16;
   localparam int SEEDS = 4;
   localparam int CORRELATIONS = 6;
 
@@ -36,8 +38,10 @@ module hit_map_builder (
   logic [31:0]        seed_offset_select [SEEDS];
   logic [REGIONS-1:0] corr_region_select [CORRELATIONS];
   logic [31:0]        corr_offset_select [CORRELATIONS];
-  logic [REGIONS-1:0] seed_region_new;
-  logic [REGIONS-1:0] corr_region_new;
+  logic [GATE_REGIONS-1:0] seed_gate_select [SEEDS];
+  logic [GATE_REGIONS-1:0] corr_gate_select [CORRELATIONS];
+  logic [GATE_REGIONS-1:0] seed_gate_new;
+  logic [GATE_REGIONS-1:0] corr_gate_new;
   logic [POSITIONS-1:0] seed_map_next;
   logic [POSITIONS-1:0] corr_map_next;
 
@@ -114,6 +118,8 @@ module hit_map_builder (
       seed_region_select[slot][seed_position_q[slot][7:5]] = seed_hit_q[slot];
       seed_offset_select[slot] = '0;
       seed_offset_select[slot][seed_position_q[slot][4:0]] = 1'b1;
+      seed_gate_select[slot] = '0;
+      seed_gate_select[slot][seed_position_q[slot][7:4]] = seed_hit_q[slot];
     end
   end
 
@@ -123,15 +129,17 @@ module hit_map_builder (
       corr_region_select[slot][corr_position_q[slot][7:5]] = corr_hit_q[slot];
       corr_offset_select[slot] = '0;
       corr_offset_select[slot][corr_position_q[slot][4:0]] = 1'b1;
+      corr_gate_select[slot] = '0;
+      corr_gate_select[slot][corr_position_q[slot][7:4]] = corr_hit_q[slot];
     end
   end
 
   // map expansion
   always_comb begin
-    seed_region_new = '0;
+    seed_gate_new = '0;
     seed_map_next = '0;
     for (int slot = 0; slot < SEEDS; slot++) begin
-      seed_region_new = seed_region_new | seed_region_select[slot];
+      seed_gate_new = seed_gate_new | seed_gate_select[slot];
       for (int position = 0; position < POSITIONS; position++) begin
         seed_map_next[position] = seed_map_next[position]
                                 | (seed_region_select[slot][position / 32] && seed_offset_select[slot][position % 32]);
@@ -140,10 +148,10 @@ module hit_map_builder (
   end
 
   always_comb begin
-    corr_region_new = '0;
+    corr_gate_new = '0;
     corr_map_next = '0;
     for (int slot = 0; slot < CORRELATIONS; slot++) begin
-      corr_region_new = corr_region_new | corr_region_select[slot];
+      corr_gate_new = corr_gate_new | corr_gate_select[slot];
       for (int position = 0; position < POSITIONS; position++) begin
         corr_map_next[position] = corr_map_next[position]
                                 | (corr_region_select[slot][position / 32] && corr_offset_select[slot][position % 32]);
@@ -162,14 +170,15 @@ module hit_map_builder (
     end
   end
 
-  for (genvar region = 0; region < REGIONS; region++) begin : g_region
-    localparam int LOW = 32 * region;
-    localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : 32;
+  // the maps are gated in regions of 16 positions, half a decode region each
+  for (genvar region = 0; region < GATE_REGIONS; region++) begin : g_region
+    localparam int LOW = GATE_WIDTH * region;
+    localparam int WIDTH = (region == GATE_REGIONS - 1) ? POSITIONS - LOW : GATE_WIDTH;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         seed_map_q[LOW +: WIDTH] <= '0;
-      end else if (phase == 2'd2 && (seed_region_new[region] || (|seed_map_q[LOW +: WIDTH]))) begin
+      end else if (phase == 2'd2 && (seed_gate_new[region] || (|seed_map_q[LOW +: WIDTH]))) begin
         seed_map_q[LOW +: WIDTH] <= seed_map_next[LOW +: WIDTH];
       end
     end
@@ -177,7 +186,7 @@ module hit_map_builder (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         corr_map_q[LOW +: WIDTH] <= '0;
-      end else if (phase == 2'd2 && (corr_region_new[region] || (|corr_map_q[LOW +: WIDTH]))) begin
+      end else if (phase == 2'd2 && (corr_gate_new[region] || (|corr_map_q[LOW +: WIDTH]))) begin
         corr_map_q[LOW +: WIDTH] <= corr_map_next[LOW +: WIDTH];
       end
     end

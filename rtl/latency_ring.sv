@@ -252,14 +252,27 @@ module latency_ring (
   assign write_mask = 8'd1 << write_slot[2:0];
   assign occupancy = occupancy_q;
 
-  for (genvar g = 0; g < 64; g++) begin : g_occupancy
-    always_ff @(posedge clk_record or negedge rst_n) begin
-      if (!rst_n) begin
-        occupancy_q[g] <= '0;
-      end else if (bist_end) begin
-        occupancy_q[g] <= '0;
-      end else if (occupancy_update && write_slot[8:3] == g[5:0]) begin
-        occupancy_q[g] <= (occupancy_q[g] & ~write_mask) | (write_mask & {8{ring_write}});
+  // The synthesis leaves the map on the record gate with a hold mux, which clocks all 512 flops twice a
+  // crossing, so each group of 32 slots has a gate of its own that opens only for its writes and clears.
+  for (genvar group = 0; group < 16; group++) begin : g_occupancy_group
+    logic group_clk;
+
+    clock_gate u_gate (
+      .clk_in      (clk_record),
+      .enable      (bist_end || (occupancy_update && write_slot[8:5] == group[3:0])),
+      .test_enable (test_mode),
+      .clk_out     (group_clk)
+    );
+
+    for (genvar g = 4 * group; g < 4 * group + 4; g++) begin : g_occupancy
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          occupancy_q[g] <= '0;
+        end else if (bist_end) begin
+          occupancy_q[g] <= '0;
+        end else if (occupancy_update && write_slot[8:3] == g[5:0]) begin
+          occupancy_q[g] <= (occupancy_q[g] & ~write_mask) | (write_mask & {8{ring_write}});
+        end
       end
     end
   end

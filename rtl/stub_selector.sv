@@ -15,7 +15,8 @@ module stub_selector (
 );
 
   localparam int POSITIONS = 254;
-  localparam int REGIONS = 8;
+  localparam int REGIONS = 16;
+  localparam int REGION_WIDTH = 16;
   localparam int BLOCKS = 64;
   localparam int BLOCK_LEVELS = 6;
   localparam int STUBS = 3;
@@ -123,8 +124,8 @@ module stub_selector (
   end
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_rank_region
-    localparam int LOW = 32 * region;
-    localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : 32;
+    localparam int LOW = REGION_WIDTH * region;
+    localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : REGION_WIDTH;
 
     assign found_region[region] = |found[LOW +: WIDTH];
 

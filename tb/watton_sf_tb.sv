@@ -201,12 +201,18 @@ module watton_sf_tb;
   endfunction
 
   // hit link driver
+  // A two-state simulation for power turns the unknown settle window into pulses, so +settle_known keeps
+  // the old value there.
+  bit settle_unknown = 1;
+
   task automatic launch_half(logic [39:0] data, logic command_bit);
     real settle;
     settle = random.uniform(0.5, 4.5);
     #(0.25);
-    hit_data = 'x;
-    hit_cmd = 1'bx;
+    if (settle_unknown) begin
+      hit_data = 'x;
+      hit_cmd = 1'bx;
+    end
     #(settle - 0.25);
     hit_data = data;
     hit_cmd = command_bit;
@@ -1318,6 +1324,8 @@ module watton_sf_tb;
     endcase
     hit_phase = clock_first_rise + period * random.below(3) + 3.0 * period + phase_offset;
     board = new(period, clock_first_rise, hit_phase);
+    if ($test$plusargs("settle_known"))
+      settle_unknown = 0;
     if ($value$plusargs("verbose=%d", board.verbose))
       ;
     $display("run %s: clk %0.3f ns, hit_clk edge %0.3f ns after a clk edge, seed %0d", test_name, period, phase_offset, seed);
