@@ -42,6 +42,7 @@ export PAD_EAST = stub_data[0:8] VSS out_clk VDD stub_data[9:17] ro_data[0:1]
 export PAD_NORTH = IOVSS IOVDD VSS VDD ring_clk ring_rst_n ring_in ring_load ring_out clk rst_n scan_en \
   test_mode VDD VSS IOVDD IOVSS
 export PAD_NORTH_CENTRE = clk
+export IO_PORT_LAYER = Metal5
 # The 1 um filler breaks the latch-up rule, so gaps are kept to whole 10 um.
 export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 \
   sg13g2_Filler400
@@ -78,6 +79,7 @@ export CTS_CLOCK_PORT = clk
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_TAP_BUFFER = sg13g2_buf_8
+export CTS_FALL_TAP_LIFT = 2
 export CTS_SRAM_CAPTURE_BUFFER = sg13g2_buf_2
 export CTS_ROOT_GATES = ^u_core\Wu_clock_reset\Wu_gate_
 export CTS_ROOT_GATE_REACH = 60

@@ -188,13 +188,19 @@ foreach port [get_ports $::env(CTS_FORWARDED_DATA)] {
 }
 
 # The gates and inverters between the tap and the registers go to the middle of what they drive,
-# the lowest first.
-set tap_pins {}
+# the lowest first. Registers behind an odd number of inverters take the falling edge.
+set tap_pins [dict create rise {} fall {}]
 set levels [dict create]
 foreach register [concat $divider $output_registers] {
   set path [clock_path $register $root_net]
   set hop [lindex $path end]
-  lappend tap_pins [[$hop getInst] getName]/[[$hop getMTerm] getName]
+  set inverters 0
+  foreach iterm [lrange $path 1 end] {
+    if { [string match {sg13g2_inv*} [[[$iterm getInst] getMaster] getName]] } {
+      incr inverters
+    }
+  }
+  dict lappend tap_pins [expr { $inverters % 2 ? "fall" : "rise" }] [[$hop getInst] getName]/[[$hop getMTerm] getName]
   set level 0
   foreach iterm [lrange $path 1 end] {
     incr level
@@ -217,10 +223,17 @@ foreach entry [lsort -integer -index 1 $ordered] {
   lassign [centroid $loads] x y
   move_to $inst [expr { min($x, $tap_x - 10.0) }] $y
 }
-set tap_pins [lsort -unique $tap_pins]
-set_dont_touch [insert_buffer -load_pins $tap_pins -buffer_cell $::env(CTS_TAP_BUFFER) \
-  -location [list $tap_x $tap_y] -buffer_name clk_east -net_name clk_east]
-puts "[llength $tap_pins] clock pins of the forwarded clock and its data on the east tap"
+# The pad passes the falling edge of clk about 0.6 ns later than the rising one at the slow corner,
+# so the falling-edge registers get a tap of their own, which is hung higher up the tree after it
+# is built.
+set tap_offset 0.0
+foreach edge {rise fall} {
+  set pins [lsort -unique [dict get $tap_pins $edge]]
+  set_dont_touch [insert_buffer -load_pins $pins -buffer_cell $::env(CTS_TAP_BUFFER) \
+    -location [list $tap_x [expr { $tap_y + $tap_offset }]] -buffer_name clk_east_$edge -net_name clk_east_$edge]
+  puts "[llength $pins] clock pins of the forwarded clock and its data on the east $edge tap"
+  set tap_offset [expr { $tap_offset - 8.0 }]
+}
 
 # hit link clock
 # The link receiver's region has served global placement. It is dropped here, because the legalizer

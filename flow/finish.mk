@@ -10,6 +10,8 @@ FINISH_CELL_LIB = $(FLOW_PLATFORM)/lib
 FINISH_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FINISH_LIBS_slow = $(FINISH_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(FINISH_CELL_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(FINISH_SRAM_LIB)/$(sram)_slow_1p08V_125C.lib)
+FINISH_LIBS_typ = $(FINISH_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(FINISH_CELL_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(FINISH_SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
 FINISH_LIBS_fast = $(FINISH_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(FINISH_CELL_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(FINISH_SRAM_LIB)/$(sram)_fast_1p32V_m55C.lib)
 
@@ -37,11 +39,22 @@ finish: $(FINISH_DIR)/summary.txt
 # stages
 # Each runs through its do- targets and restarts from the database of the one before. A stage is
 # redone when the content of that database, the settings or its hooks change.
-$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) flow/config.mk flow/cts.tcl flow/post_cts.tcl))
+$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) flow/config.mk flow/cts.tcl flow/post_cts.tcl \
+  constraints/shift.sdc flow/shift_hold.tcl))
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb
+
+# The flow repairs hold in the functional mode, and the shift mode follows in a session of its own.
+FINISH_SHIFT_HOLD = SHIFT_LIBS_slow="$(FINISH_LIBS_slow)" SHIFT_LIBS_fast="$(FINISH_LIBS_fast)" \
+  SHIFT_SDC=$(abspath constraints/shift.sdc) SHIFT_HOLD_MARGIN=0.15 SHIFT_DELAY_CELL=sg13g2_dlygate4sd3_1 \
+  SHIFT_ROOT_PORTS="scan_en rst_n ring_rst_n" SHIFT_MAX_CHAIN=12
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | flow-router
 	$(FLOW_ORFS) do-cts
+	mkdir -p $(FINISH_DIR)
+	$(FINISH_SHIFT_HOLD) SHIFT_IN_ODB=$(abspath $(FLOW_RESULTS)/4_1_cts.odb) SHIFT_OUT_ODB=$(abspath $@) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) flow/shift_hold.tcl > $(FINISH_DIR)/shift_hold.log 2>&1 \
+	  || { tail -20 $(FINISH_DIR)/shift_hold.log; exit 1; }
+	grep '^shift hold:\|RSZ-0032\|worst slack' $(FINISH_DIR)/shift_hold.log
 
 $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb flow/config.mk flow/route.tcl))
 $(STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb
@@ -150,3 +163,28 @@ $(FINISH_DIR)/summary.txt: $(foreach stage,$(FINISH_STAGES),$(FINISH_DIR)/$(stag
 	done > $@.new
 	{ echo "density with fill"; sed 's/^/  /' $(FINISH_DIR)/density.txt; sed 's/^/  /' $(FINISH_DIR)/fill_rules.txt; } >> $@.new
 	mv $@.new $@
+
+# final views for sign-off and the own checks
+FINAL_DIR = build/final
+FINAL_NETLIST = $(FINAL_DIR)/watton_sf.v
+
+.PHONY: final power-routed
+
+final: $(FINAL_DIR)/watton_sf.def $(FINAL_DIR)/watton_sf.gds $(FINAL_NETLIST)
+
+$(FINAL_DIR)/watton_sf.def: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL_DIR)/watton_sf.gds: $(FINISH_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.def flow/write_netlist.tcl | flow-router
+	mkdir -p $(@D)
+	NETLIST_ODB=$(abspath $(FLOW_RESULTS)/6_1_fill.odb) NETLIST_OUT=$(abspath $@) $(OPENROAD_EXE) -exit -no_init flow/write_netlist.tcl
+
+# workload power on the routed netlist with the parasitics extracted at the typical corner
+power-routed: $(FINAL_NETLIST) $(FLOW_RESULTS)/6_final.def $(FINISH_DIR)/5_route_typ.txt
+	$(MAKE) --no-print-directory power POWER_NETLIST=$(FINAL_NETLIST) POWER_DB=$(FLOW_RESULTS)/6_final.def \
+	  POWER_SPEF=$(FINISH_DIR)/5_route_typ.spef POWER_CLOCK_TREE=1 POWER_DIR=build/power_routed

@@ -161,10 +161,28 @@ foreach inst [$block getInsts] {
 set bond_offset [list 5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset $bond_offset {*}$pads
 
-# ports on the pads
-set pad_pins {}
-dict for {port inst} $::pad_of_port {
-  lappend pad_pins [$inst getName]/pad
+# ports on the bond pads
+# Each port keeps one pin, the size of its bond pad, on the highest signal layer. The pad's and the bond
+# pad's stacks reach it, and no signal net then stands above Metal5.
+set port_layer [[$block getTech] findLayer $::env(IO_PORT_LAYER)]
+foreach bterm [$block getBTerms] {
+  set bond ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { $bond == "" || [$box getDX] * [$box getDY] > [$bond getDX] * [$bond getDY] } {
+        set bond $box
+      }
+    }
+  }
+  if { $bond == "" } {
+    continue
+  }
+  set rect [list [$bond xMin] [$bond yMin] [$bond xMax] [$bond yMax]]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer {*}$rect
+  $bpin setPlacementStatus FIRM
 }
-place_io_terminals $pad_pins
 remove_io_rows

@@ -17,6 +17,39 @@ foreach pair $::sram_clock_gates {
   puts "$gate_name beside $capture_name"
 }
 
+# falling-edge tap of the forwarded clock
+# The pad's slow falling edge puts the falling-edge output registers 0.55 ns behind the rising ones,
+# and past the half nanosecond that port registers may stand from the mean arrival. Their tap is
+# moved up the tree by the levels given, buffers only.
+set fall_tap ""
+foreach inst [$block getInsts] {
+  if { [string match clk_east_fall* [$inst getName]] } {
+    set fall_tap $inst
+  }
+}
+if { $fall_tap == "" } {
+  error "no falling-edge tap of the forwarded clock"
+}
+set tap_input [$fall_tap findITerm A]
+set net [$tap_input getNet]
+for { set level 0 } { $level < $::env(CTS_FALL_TAP_LIFT) } { incr level } {
+  set upper ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
+      set upper [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if { $upper == "" } {
+    break
+  }
+  set net $upper
+}
+$fall_tap setDoNotTouch 0
+$tap_input disconnect
+$tap_input connect $net
+$fall_tap setDoNotTouch 1
+puts "[$fall_tap getName] hung $level levels up, on [$net getName]"
+
 # constraints with the tree
 # The port budgets and the forwarded clock take the propagated tree from here on.
 set ::clock_tree_built 1

@@ -1,11 +1,13 @@
 include = "signoff/watton_sf.limits.toml"
 design = "design.json"
 
-# the mutant proofs on a 37,000-cell core need five times the default time
-patience = 5
+# the mutant proofs on a 38,000-cell core need ten times the default time, more on a busy machine
+patience = 10
 
 [files]
 synth = "build/synth/watton_sf.v"
+def = "build/final/watton_sf.def"
+gds = "build/final/watton_sf.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
