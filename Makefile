@@ -19,6 +19,9 @@ help:
 	@echo "make early        sign-off constraint check on the placed design"
 	@echo "make picture      doc/layout.png from the placed design"
 	@echo "make power-placed workload power and its ratios on the placed design"
+	@echo "make finish       clock tree, routing, GDS with seal ring and fill"
+	@echo "make signoff      everything to the GDS, the own checks and the whole sign-off run"
+	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 
 FORCE:
 
@@ -114,3 +117,25 @@ CI_STEPS := function synth place check-placed check-placed-selftest early check-
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 include flow/finish.mk
+
+# own checks of the routed design and the hand-off views
+include flow/bist_sim.mk
+include flow/clock_check.mk
+include flow/ir_map.mk
+include flow/views.mk
+
+# the whole sign-off, from the sources to the GDS
+# The own checks of the final netlist and layout run first. The sign-off command's verdict decides the
+# exit status, after the IR map has been drawn from its drop data.
+.PHONY: signoff own-checks
+
+SIGNOFF_RUN ?= build/signoff/whole
+
+own-checks: final
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory reset-check NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory bist-final clock-check power-routed views views-check
+
+signoff: own-checks
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=$$?; \
+	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; exit $$status

@@ -1,0 +1,111 @@
+VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_THREADS = 2
+VIEWS_ODB = $(FLOW_RESULTS)/6_1_fill.odb
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES = func shift bist
+
+# libraries of each corner, with the macros'
+VIEWS_LIBS_slow_1p08V_125C = $(FINISH_LIBS_slow)
+VIEWS_LIBS_fast_1p32V_m40C = $(FINISH_LIBS_fast)
+VIEWS_LIBS_typ_1p20V_25C = $(FINISH_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(FINISH_CELL_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(FINISH_SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
+
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/watton_sf,.gds .lef .v) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/watton_sf_$(corner).spef $(VIEWS_DIR)/watton_sf_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/watton_sf_$(mode).sdc)
+
+.PHONY: views views-check views-check-selftest
+
+views: $(VIEWS_FILES)
+	@ls -l $^ | awk '{ printf "%-44s %12d\n", $$NF, $$5 }'
+
+# Inputs that the layout flow makes are followed by their content alone, so that a view never starts
+# the flow itself.
+$(eval $(call content_stamp,views_gds,$(FINISH_GDS)))
+$(eval $(call content_stamp,views_route,$(FINISH_DIR)/5_route.def))
+
+# layout
+$(VIEWS_DIR)/watton_sf.gds: $(STAMPS)/views_gds.sha
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINISH_GDS) $@.new
+	mv $@.new $@
+
+# $(call views_session,INPUTS,SCRIPT,LOG)
+define views_session
+mkdir -p $(VIEWS_WORK)
+$(1) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $@; exit 1; }
+endef
+
+$(VIEWS_DIR)/watton_sf.lef: $(VIEWS_ODB) flow/views/abstract.tcl | flow-router
+	$(call views_session,VIEWS_ODB=$(abspath $<) VIEWS_OUT=$(abspath $@),flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
+
+$(VIEWS_DIR)/watton_sf.v: $(VIEWS_ODB) flow/views/netlist.tcl | flow-router
+	$(call views_session,VIEWS_ODB=$(abspath $<) VIEWS_OUT=$(abspath $@),flow/views/netlist.tcl,$(VIEWS_WORK)/netlist.log)
+
+# parasitics
+# The slow and fast files are those of the finish stage, and the typical one is extracted the same
+# way, with the typical libraries for its timing report. The kit's extraction rules hold a single
+# process corner, so the three carry the same parasitics.
+$(VIEWS_WORK)/5_route_typ.txt: FLOW_CORES = $(VIEWS_THREADS)
+$(VIEWS_WORK)/5_route_typ.txt: FINISH_LIBS_typ = $(VIEWS_LIBS_typ_1p20V_25C)
+$(VIEWS_WORK)/5_route_typ.txt: $(STAMPS)/views_route.sha flow/stage_report.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(call stage_report,$(FINISH_DIR)/5_route.def,extraction,$(FINISH_TIMER),typ,$@)
+	mv $@.new $@
+
+# SPEF has no field for the corner, so each copy names it in a comment below the title line.
+# $(call views_spef,SOURCE,CORNER)
+define views_spef
+mkdir -p $(VIEWS_DIR)
+sed '1a // corner $(2)' $(1) > $@.new
+mv $@.new $@
+endef
+
+$(VIEWS_DIR)/watton_sf_slow_1p08V_125C.spef: $(FINISH_DIR)/5_route_slow.spef
+	$(call views_spef,$<,slow_1p08V_125C)
+
+$(VIEWS_DIR)/watton_sf_fast_1p32V_m40C.spef: $(FINISH_DIR)/5_route_fast.spef
+	$(call views_spef,$<,fast_1p32V_m40C)
+
+$(VIEWS_DIR)/watton_sf_typ_1p20V_25C.spef: $(VIEWS_WORK)/5_route_typ.txt
+	$(call views_spef,$(<:.txt=.spef),typ_1p20V_25C)
+
+# timing models, one corner a session
+$(VIEWS_DIR)/watton_sf_%.lib: $(VIEWS_DIR)/watton_sf_%.spef $(VIEWS_ODB) constraints/func.sdc flow/views/timing_model.tcl | flow-router
+	$(call views_session,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	  VIEWS_SDC=$(abspath constraints/func.sdc) VIEWS_SPEF=$(abspath $<) VIEWS_CORNER=$* VIEWS_OUT=$(abspath $@), \
+	  flow/views/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log)
+
+# constraints, names resolved on the routed design
+$(VIEWS_DIR)/watton_sf_%.sdc: constraints/%.sdc $(VIEWS_ODB) flow/views/constraints.tcl | flow-router
+	$(call views_session,VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	  VIEWS_SDC=$(abspath $<) VIEWS_OUT=$(abspath $@),flow/views/constraints.tcl,$(VIEWS_WORK)/constraints_$*.log)
+
+$(VIEWS_DIR)/watton_sf_bist.sdc: constraints/func.sdc
+
+# own check of the views
+VIEWS_DEF = $(FLOW_RESULTS)/6_final.def
+VIEWS_SIGNAL_PINS = 72
+
+# $(call check_views,FOLDER)
+define check_views
+CHECK_DIR=$(1) CHECK_DEF=$(VIEWS_DEF) CHECK_GDS=$(FINISH_GDS) CHECK_LIBS="$(VIEWS_LIBS_typ_1p20V_25C)" \
+  CHECK_CORNERS="$(VIEWS_CORNERS)" CHECK_MODES="$(VIEWS_MODES)" CHECK_PINS=$(VIEWS_SIGNAL_PINS) CHECK_TIMER=sta \
+  tclsh flow/views/check.tcl
+endef
+
+views-check: $(VIEWS_FILES)
+	$(call check_views,$(VIEWS_DIR)) > $(VIEWS_DIR)/check.txt; status=$$?; cat $(VIEWS_DIR)/check.txt; exit $$status
+
+# an abstract without one of its pins must fail the check, on that pin alone
+views-check-selftest: $(VIEWS_FILES)
+	rm -rf $(VIEWS_DIR)/selftest && mkdir -p $(VIEWS_DIR)/selftest
+	ln -s $(abspath $(filter-out %.lef,$(VIEWS_FILES))) $(VIEWS_DIR)/selftest/
+	SPOIL_IN=$(VIEWS_DIR)/watton_sf.lef SPOIL_OUT=$(VIEWS_DIR)/selftest/watton_sf.lef SPOIL_PIN=ring_out \
+	  tclsh tests/cases/views_drop_pin.tcl
+	! $(call check_views,$(VIEWS_DIR)/selftest) > $(VIEWS_DIR)/selftest/check.txt 2>&1
+	grep -q '^watton_sf.lef  *FAIL  *missing ring_out$$' $(VIEWS_DIR)/selftest/check.txt \
+	  || { cat $(VIEWS_DIR)/selftest/check.txt; exit 1; }
+	test $$(grep -c '^\S\+ \+FAIL ' $(VIEWS_DIR)/selftest/check.txt) -eq 1 || { cat $(VIEWS_DIR)/selftest/check.txt; exit 1; }
+	@echo "the views check caught the abstract's missing pin"

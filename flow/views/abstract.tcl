@@ -1,0 +1,3 @@
+read_db $::env(VIEWS_ODB)
+
+write_abstract_lef $::env(VIEWS_OUT)
