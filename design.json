@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_or.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_ring_bank.sv",
     "rtl/sram_derand_bank.sv",
     "rtl/clock_reset.sv",

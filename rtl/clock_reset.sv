@@ -126,11 +126,42 @@ module clock_reset (
   assign config_running = config_rst_sync_n;
 
   // scan bypass
-  assign core_rst_n = test_mode ? rst_n : core_rst_sync_n;
-  assign core_fall_rst_n = test_mode ? rst_n : core_fall_rst_sync_n;
-  assign link_rst_n = test_mode ? rst_n : link_rst_sync_n;
-  assign ring_side_rst_n = test_mode ? ring_rst_n : ring_side_release_q;
-  assign config_rst_n = test_mode ? ring_rst_n : config_rst_sync_n;
+  // Each bypass is one mux cell, so that synthesis cannot fold the raw reset into the released one and
+  // case analysis on test_mode cuts it off in the functional modes.
+  reset_mux u_core_rst_mux (
+    .rst0_n    (core_rst_sync_n),
+    .rst1_n    (rst_n),
+    .select    (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  reset_mux u_core_fall_rst_mux (
+    .rst0_n    (core_fall_rst_sync_n),
+    .rst1_n    (rst_n),
+    .select    (test_mode),
+    .rst_out_n (core_fall_rst_n)
+  );
+
+  reset_mux u_link_rst_mux (
+    .rst0_n    (link_rst_sync_n),
+    .rst1_n    (rst_n),
+    .select    (test_mode),
+    .rst_out_n (link_rst_n)
+  );
+
+  reset_mux u_ring_side_rst_mux (
+    .rst0_n    (ring_side_release_q),
+    .rst1_n    (ring_rst_n),
+    .select    (test_mode),
+    .rst_out_n (ring_side_rst_n)
+  );
+
+  reset_mux u_config_rst_mux (
+    .rst0_n    (config_rst_sync_n),
+    .rst1_n    (ring_rst_n),
+    .select    (test_mode),
+    .rst_out_n (config_rst_n)
+  );
 
   // root clock gates
   clock_gate u_gate_link_read (
