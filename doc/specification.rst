@@ -117,7 +117,7 @@ link carries an empty crossing with an idle command.
    * - S3
      - 2
      - hit map
-     - seed map and correlation map, 254 bits each, gated by region of 32 positions
+     - seed map and correlation map, 254 bits each, gated by region of 16 positions
    * - S4
      - 0
      - coincidence

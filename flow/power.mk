@@ -10,7 +10,7 @@ POWER_CLOCK_TREE ?= 0
 POWER_DIR ?= build/power
 POWER_JOBS ?= 4
 # plusargs of the bench for every run
-POWER_PLUSARGS ?= +settle_known
+POWER_PLUSARGS ?= +settle_known +empty_fixed
 
 # Standard-cell power at the typical corner, macros and pads apart, over a window of each workload that
 # opens 600 crossings after the core reset is released, when the trigger latency has been reached and

@@ -140,8 +140,13 @@ module watton_sf_tb;
     return 8'(value);
   endfunction
 
+  // +empty_fixed sends every empty slot as 255, as an idle link master does, for the power runs
+  bit empty_fixed = 0;
+
   function automatic logic [7:0] empty_slot();
-    return random.below(2) == 0 ? 8'd254 : 8'd255;
+    logic [7:0] code;
+    code = random.below(2) == 0 ? 8'd254 : 8'd255;
+    return empty_fixed ? 8'd255 : code;
   endfunction
 
   function automatic logic [79:0] make_centroids(int kind);
@@ -1326,6 +1331,8 @@ module watton_sf_tb;
     board = new(period, clock_first_rise, hit_phase);
     if ($test$plusargs("settle_known"))
       settle_unknown = 0;
+    if ($test$plusargs("empty_fixed"))
+      empty_fixed = 1;
     if ($value$plusargs("verbose=%d", board.verbose))
       ;
     $display("run %s: clk %0.3f ns, hit_clk edge %0.3f ns after a clk edge, seed %0d", test_name, period, phase_offset, seed);
