@@ -127,7 +127,7 @@ def forward(instances, loads, net, inverted=False, depth=0):
     reached = []
     for name, pin in loads.get(net, []):
         master, pins = instances[name]
-        if depth < 16 and (is_buffer(master) or is_inverter(master)):
+        if depth < 64 and (is_buffer(master) or is_inverter(master)):
             output = pins.get("X", pins.get("Y"))
             if output:
                 reached += forward(instances, loads, output, inverted != is_inverter(master), depth + 1)
