@@ -9,6 +9,11 @@ synth = "build/synth/watton_sf.v"
 def = "build/final/watton_sf.def"
 gds = "build/final/watton_sf.gds"
 
+# As at a release, the kit's extra rules are left out over 10,000 cells. On this die they ran past 95
+# minutes in the first whole run, and were stopped there.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
