@@ -781,11 +781,40 @@ module watton_sf_tb;
 
   task automatic run_idle();
     status_t status;
+    real test_mode_release;
+    int test_mode_phase [2];
     load_kind = LOAD_EMPTY;
     power_up(reset_config(), 0, 2);
     crossings(1200);
     ring_read_status(status);
     crossings(100);
+
+    // In test mode rst_n acts on the core directly, so the phase counter runs from a release inside test
+    // mode, and the first out_clk rise after test mode ends keeps its place against that release, however
+    // long test mode lasted.
+    ring_reset_assert();
+    foreach (test_mode_phase[trial]) begin
+      aligned_instant(0);
+      core_reset_assert();
+      repeat (4) @(posedge clk);
+      #(period / 4.0);
+      test_mode = 1;
+      repeat (4) @(posedge clk);
+      #(period / 4.0);
+      core_reset_release();
+      @(posedge clk);
+      test_mode_release = $realtime;
+      repeat (30 + trial) @(posedge clk);
+      #(period / 4.0);
+      test_mode = 0;
+      @(posedge out_clk);
+      test_mode_phase[trial] = $rtoi($floor(($realtime - test_mode_release) / period + 0.5)) % 3;
+      core_reset_assert();
+      crossings(2);
+    end
+    if (test_mode_phase[0] != test_mode_phase[1])
+      board.fail("test mode", $sformatf("out_clk rose %0d and %0d clk periods past a multiple of three after a release in test mode",
+                                        test_mode_phase[0], test_mode_phase[1]));
 
     // out_clk held low in test mode, then back to operation through both resets
     core_reset_assert();
