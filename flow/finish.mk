@@ -64,11 +64,27 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha | flow-router
 	rm -f $(FINISH_REPORTS)/congestion*.rpt
 	$(FLOW_ORFS) do-5_1_grt
 
-$(eval $(call content_stamp,drt,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk))
+$(eval $(call content_stamp,drt,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk constraints/shift.sdc flow/eco_hold.tcl))
 $(STAMPS)/drt.sha: $(FLOW_RESULTS)/5_1_grt.odb
+
+# The routed database takes a hold ECO in the shift mode on the extracted wires before the final stage.
+config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+FINISH_ECO = ECO_LIBS_slow="$(FINISH_LIBS_slow)" ECO_LIBS_fast="$(FINISH_LIBS_fast)" \
+  ECO_SDC=$(abspath constraints/shift.sdc) ECO_RC_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules ECO_HOLD_MARGIN=0.1 \
+  ECO_DELAY_CELL=sg13g2_dlygate4sd1_1 ECO_MAX_ROUNDS=6 \
+  ECO_SPEF=$(abspath $(FINISH_DIR)/eco_shift.spef) ECO_DRC_REPORT=$(abspath $(FINISH_DIR)/eco_drc.rpt) \
+  FILL_CELLS="$(call config_value,FILL_CELLS)" MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+  $(foreach layer,METAL2 METAL3 METAL4 METAL5,ROUTE_ADJUST_$(layer)=$(call config_value,ROUTE_ADJUST_$(layer)))
 
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/drt.sha | flow-router
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(FINISH_DIR)
+	$(FINISH_ECO) ECO_IN_ODB=$(abspath $(FLOW_RESULTS)/5_3_fillcell.odb) ECO_OUT_ODB=$(abspath $@) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco_hold.tcl > $(FINISH_DIR)/eco_hold.log 2>&1 \
+	  || { tail -20 $(FINISH_DIR)/eco_hold.log; exit 1; }
+	grep '^hold eco:\|RSZ-0032\|DRT-0199\|ANT-000' $(FINISH_DIR)/eco_hold.log
+	test ! -s $(FINISH_DIR)/eco_drc.rpt
 
 $(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb flow/config.mk))
 $(STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb
