@@ -17,7 +17,7 @@ help:
 	@echo "make synth        synthesis, cell counts and gated-flop share"
 	@echo "make place        floorplan, pad ring, grid, scan swap and placement"
 	@echo "make early        sign-off constraint check on the placed design"
-	@echo "make picture      doc/layout.png from the placed design"
+	@echo "make picture      doc/layout.png from the routed design"
 	@echo "make power-placed workload power and its ratios on the placed design"
 	@echo "make finish       clock tree, routing, GDS with seal ring and fill"
 	@echo "make signoff      everything to the GDS, the own checks and the whole sign-off run"

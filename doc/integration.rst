@@ -48,3 +48,30 @@ Memory test
 Set ``traffic_hold``, wait until the derandomizer has drained, then write ``bist_start`` from 0 to 1. The run
 takes about 45 us. Poll ``bist_busy`` and read ``bist_done`` and ``bist_fail``, then clear ``bist_start`` and
 ``traffic_hold``. Crossings from before the end of the run read out as empty events.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed chip to ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout, with seal ring and fill
+     - ``watton_sf.gds``
+   * - abstract
+     - ``watton_sf.lef``, one pin on Metal5 over each bond pad
+   * - netlist
+     - ``watton_sf.v``, without fill, spacer and bond-pad cells
+   * - timing
+     - ``watton_sf_<corner>.lib`` for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - parasitics
+     - ``watton_sf_<corner>.spef`` for the same corners
+   * - constraints
+     - ``watton_sf_func.sdc``, ``watton_sf_shift.sdc`` and ``watton_sf_bist.sdc``
+
+The three SPEF files carry the same parasitics, since the kit's extraction rules hold one process corner. The
+timing models leave out the exceptions that name inner pins, among them the crossing bounds, so they are tighter
+than the chip. The port pins stand on Metal5 inside the bond pads, which are the kit's 70 um bond-pad cells.

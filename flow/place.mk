@@ -46,7 +46,8 @@ $(FLOW_PLACED_DEF): $(FLOW_RESULTS)/3_place.odb | flow-router
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) \
 	  $(FLOW_HOME)/scripts/write_def.tcl
 
-doc/layout.png: $(FLOW_PLACED_DEF)
+# the routed layout of the final views
+doc/layout.png: build/final/watton_sf.def flow/picture.tcl
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_init -exit -threads $(FLOW_CORES) flow/picture.tcl
 

@@ -69,3 +69,43 @@ cause, fix and figures.
      - not routed
      - 38.7%
      - place-1
+   * - route-1
+     - 9442ead
+     - routed, extracted by the flow
+     - +0.931
+     - 0.00
+     - +0.093 fast
+     - 0
+     - 0
+     - 39.9%
+     - signoff-2
+   * - power-2
+     - 9442ead, a8c66d9 (bench)
+     - routed netlist, three workloads
+     -
+     -
+     -
+     -
+     -
+     - partial 62.0%, idle 15.4% of full load
+     - power-2
+   * - signoff-1
+     - 4075ce4
+     - whole sign-off run, stopped in the extra DRC rules
+     - func passed
+     - 
+     - shift -1.80
+     - 
+     - not ended
+     - 
+     - signoff-1
+   * - signoff-2
+     - 9442ead
+     - whole sign-off run, FAIL (slack, mutants)
+     - +0.599
+     - 0.00
+     - shift -0.126 fast
+     - 0
+     - pass
+     - 853,156 um2, 39.9%
+     - signoff-2

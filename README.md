@@ -6,44 +6,51 @@ stubs of every crossing off chip, keeps a 128-bit record of every crossing for t
 four SRAMs, and reads out triggered crossings through a 64-event derandomizer in two more. The core runs at
 120 MHz, and the padded die of 86 pads is signed off flat as one level, `watton_sf`.
 
-![Placed design](doc/layout.png)
+![Routed design](doc/layout.png)
 
-*The placed design, drawn by `make picture` from the placed DEF: ring banks along the north edge, derandomizer
-banks below their eastern half, the link receiver in the south-west corner.*
+*The routed design, drawn by `make picture` from the final DEF: ring banks along the north edge, derandomizer
+banks below their eastern half, signal wiring on Metal2 to Metal5 over the logic, the pad ring with its bond pads.*
 
 ## Status
 
-The RTL, testbench, constraints and the flow through detailed placement, with 18 stitched scan chains, are in
-place. A clock tree, routing and a GDS with seal ring and fill follow by `make finish` (commit 4075ce4). The design
-is **not signed off**: the full DRC deck, LVS and the whole sign-off run have not been run, and RTL freeze is
-not declared. Every figure below names the run that made it. Open items are in `signoff/pending` once the whole
-sign-off run has been made.
+RTL freeze is declared: the RTL in `rtl/` as of commit 9442ead changes from here on only as an ECO, with the
+frozen scripts left as they are. The layout goes
+to a GDS with seal ring and fill by `make finish`, and `make signoff` rebuilds everything from the sources and runs
+the own checks and the whole sign-off run. The design is **not signed off**: the last whole run is SIGNOFF_VERDICT,
+and the two power ratios miss their targets. Open items stand in `signoff/pending`. Every figure below names the
+run that made it; the run records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slow corner, func, placed (5% derate, 0.25 ns uncertainty) | no worse than -0.42 ns at placement, 0 at sign-off | +0.63 ns, TNS 0, with scan chains stitched | place-3 | 0ff0a49 |
-| Setup and hold, routed and extracted, func | 0 | setup +0.886 ns slow, hold +0.038 ns fast, by the flow's own extraction, not sign-off | `make finish` | 4075ce4 |
-| Timing in shift and bist modes | 0 | not yet run | | |
-| Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | bench `full_load` | 440f589 |
-| Hit-to-stub latency | at most 24 clocks, identical every crossing | 16.8 clocks at most, identical in every run | bench, all runs | 440f589 |
-| Flops behind clock gates | at least 90% | 97.4% (6,491 of 6,664) | synthesis | 78b70a0 |
-| Idle power | at most 15% of full load | 20.2% (3.92 of 19.47 mW), placed design, no clock tree, an estimate | power-1 | 0ff0a49 |
-| Partial-load power | at most 50% of full load | 65.0% (12.67 mW), same estimate | power-1 | 0ff0a49 |
-| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | bench | 440f589 |
-| Static IR drop per core rail | 2% at 1.25 x full load (1.6% at full load) | not yet run | | |
-| `clk` insertion delay from the pad | at most 3.5 ns | 2.93 ns, slow corner, routed | `make finish` | 4075ce4 |
-| Size | about 32,000 cells | 37,307 cells at window reach 5 | synthesis, synth-w | 78b70a0 |
-| Scan shift through every chain | all 18 chains | 18 of 18 chains of 370 flops, placed netlist | `make scan-shift` | 0ff0a49 |
-| Four-state reset check | no control output unknown | 22 of 22 outputs known, synthesized and placed netlists | `make reset-check` | 0ff0a49 |
+| Setup, every mode, slow corner, 5% OCV | 0 | SETUP_FIGURE | signoff-3 | SIGNOFF_COMMIT |
+| Hold, every mode and corner | 0 | HOLD_FIGURE | signoff-3 | SIGNOFF_COMMIT |
+| Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | bench `full_load` | fe8deef |
+| Hit-to-stub latency | at most 24 clocks, identical every crossing | 15.3 clocks at most, identical in every run | bench, all runs | fe8deef |
+| Flops behind clock gates | at least 90% | 97.4% (6,507 of 6,680), routed database | `make clock-check` | 9442ead |
+| `clk` insertion delay from the pad | at most 3.5 ns | 2.734 ns, slow corner, routed and extracted | `make clock-check` | 9442ead |
+| Idle power | at most 15% of full load | **15.4%** (2.83 of 18.45 mW), routed netlist, extracted | power-2 | 9442ead |
+| Partial-load power | at most 50% of full load | **62.0%** (11.43 mW) | power-2 | 9442ead |
+| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | bench | fe8deef |
+| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | IR_FIGURE | signoff-3 | SIGNOFF_COMMIT |
+| BIST on all six macros, final netlist | all pass | 6 of 6 pass, both BIST runs of the bench | `make bist-final` | 9442ead |
+| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 chains of 371 or 372 flops | `make scan-shift` | 9442ead |
+| Four-state reset check, final netlist | no control output unknown | 22 of 22 outputs known | `make reset-check` | 9442ead |
+| DRC, LVS, density, with seal ring and fill | clean | DRC_FIGURE | signoff-3 | SIGNOFF_COMMIT |
+| Size | about 32,000 cells | 37,734 cells | synthesis | 9442ead |
+
+The pad-limited outline is 2,480 um square: 23 pads of 80 um at minimum pitch on the west, south and east sides
+between 180 um corner cells, with 70 um bond pads and a 70 um seal-ring margin. The supply pads of those three
+sides abut signal pads, and the kit's main DRC rules pass there (signoff-2; the extra rules were not run on
+this layout), so they need no I/O filler. The north side
+holds 17 pads, and its supply pads are spread with gaps in whole 10 um of filler.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the design and bench checks of the sign-off
 command with mutants, synthesis with the cell count and the gated-flop share, the flow through detailed placement,
-the placed-design and floorplan checks, the sign-off command's early check of the constraints on the placed DEF
-(which fails on an unconstrained endpoint or a constraint that matches nothing), the proofs that the synthesized
-netlist equals the RTL and the placed netlist the synthesized one, the scan shift and the four-state reset check.
-Each check of the project's own runs once on a bad input and must fail there.
+the placed-design and floorplan checks, the sign-off command's early check of the constraints on the placed DEF,
+the proofs that the synthesized netlist equals the RTL and the placed netlist the synthesized one, the scan shift
+and the four-state reset check. Each check of the project's own runs once on a bad input and must fail there.
 
 | Target | Result |
 |---|---|
@@ -54,11 +61,19 @@ Each check of the project's own runs once on a bad input and must fail there.
 | `make check-floorplan` | the placed design against the floorplan and scan plan |
 | `make equivalence-placed` | netlist proofs, RTL to synthesis to placement |
 | `make check-placed` | legal cells and macros, supplies in one piece |
-| `make scan-shift` | a pattern shifted through each of the 18 chains of a gate-level netlist |
+| `make scan-shift` | a pattern shifted through each of the 18 chains of a gate-level netlist (`NETLIST=` picks it) |
 | `make reset-check` | four-state simulation from X: no control output unknown after both resets |
-| `make power-placed` | the three workload powers and their ratios on the placed design (outside CI) |
+| `make finish` | clock tree, shift-mode hold, routing, hold ECO, GDS with seal ring and fill, the kit's density rules |
+| `make final` | the routed DEF, the final GDS and the final netlist in `build/final` |
+| `make power-routed` | the three workload powers and their ratios on the routed netlist |
+| `make clock-check` | gated-flop share and `clk` insertion from the routed database |
+| `make bist-final` | BIST on all six macros in simulation of the final netlist |
+| `make ir-map` | `doc/ir_map_vdd.png` and `doc/ir_map_vss.png` from the sign-off run's drop data |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
+| `make signoff` | everything above from the sources, then the whole sign-off run and the IR maps |
 | `make picture` | `doc/layout.png` |
-| `make finish` | clock tree, routing, GDS with seal ring and fill, and the kit's density rules (outside CI) |
+
+The self-tests of the own checks are the targets of the same name with `-selftest`.
 
 The machine needs the sign-off command `signoff`, which is the project's sign-off and is not part of this
 repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, KLayout, Verilator and the IHP SG13G2 kit in
@@ -73,12 +88,13 @@ Stages depend on the content of their inputs, through stamps in `build/stamps`.
 | `rtl/` | SystemVerilog, one module per file; `watton_sf.sv` is the chip top with its pads |
 | `tb/` | the testbench `watton_sf_tb` and its reference model |
 | `constraints/` | `func.sdc`, `shift.sdc` and `bist.sdc` |
-| `flow/` | flow settings and the floorplan, pad-ring, macro, grid, scan and placement scripts |
-| `signoff/` | the level's sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, design review |
-| `runs/` | the run table and a record of each run that decided something |
+| `flow/` | flow settings and the floorplan, pad-ring, macro, grid, scan, clock-tree, hold, routing and view scripts |
+| `signoff/` | the level's sign-off configuration, the specification's locked limits and the open items |
+| `doc/` | specification, interface, design review, integration notes, the layout picture and the IR maps |
+| `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | inputs that the project's checks are tested on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
-The design is one flat level, so there is no hardened partition and no timing across a hierarchy to check.
+The design is one flat level, so there is no hardened partition, and no flat-timing script across a hierarchy is
+needed: the sign-off command times the whole chip in one piece.
