@@ -80,14 +80,14 @@ cause, fix and figures.
      - 39.9%
      - signoff-2
    * - power-2
-     - 9442ead, a8c66d9 (bench)
+     - cb6bd56, fe8deef (bench)
      - routed netlist, three workloads
      -
      -
      -
      -
      -
-     - partial 62.0%, idle 15.4% of full load
+     - partial 62.0%, idle 15.3% of full load
      - power-2
    * - signoff-1
      - 4075ce4
@@ -109,3 +109,13 @@ cause, fix and figures.
      - pass
      - 853,156 um2, 39.9%
      - signoff-2
+   * - signoff-3
+     - cb6bd56
+     - whole sign-off run, SIGNOFF PASS
+     - +0.599
+     - 0.00
+     - +0.065 fast
+     - 0
+     - pass
+     - 853,955 um2, 39.9%
+     - signoff-3

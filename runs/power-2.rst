@@ -16,23 +16,24 @@ cells' pins in every run.
      - Limit
      - Flop clock edges per crossing
    * - full_load
-     - 18.45
+     - 18.48
      - 100%
      -
      - 2,430
    * - partial_load
-     - 11.43
+     - 11.45
      - 62.0%
      - 50%
      - 1,177
    * - idle
      - 2.83
-     - 15.4%
+     - 15.3%
      - 15%
      - 253
 
-Both ratios still miss, by 12 and 0.4 points. The table is that of the layout of commit 9442ead with the testbench
-of commit a8c66d9. The hold ECO of commit cb6bd56 adds 55 delay cells on link inputs, which were not simulated.
+Both ratios still miss, by 12 and 0.3 points. The table is that of the final layout, with the hold ECO, of commit
+cb6bd56 and the testbench of commit fe8deef (``build/power_routed/power.tsv``). The layout of commit 9442ead,
+without the ECO, gave 62.0% and 15.4%; the breakdown below is of that run.
 
 Changes since power-1
 ---------------------

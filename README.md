@@ -13,29 +13,29 @@ banks below their eastern half, signal wiring on Metal2 to Metal5 over the logic
 
 ## Status
 
-RTL freeze is declared: the RTL in `rtl/` as of commit 9442ead changes from here on only as an ECO, with the
-frozen scripts left as they are. The layout goes
-to a GDS with seal ring and fill by `make finish`, and `make signoff` rebuilds everything from the sources and runs
-the own checks and the whole sign-off run. The design is **not signed off**: the last whole run is SIGNOFF_VERDICT,
-and the two power ratios miss their targets. Open items stand in `signoff/pending`. Every figure below names the
-run that made it; the run records are in [runs/](runs/README.rst).
+RTL freeze is declared: the RTL in `rtl/` as of commit 9442ead changes from here on only as an ECO, with the frozen
+scripts left as they are. The layout goes to a GDS with seal ring and fill by `make finish`, and `make signoff`
+rebuilds everything from the sources and runs the own checks and the whole sign-off run. The last whole run ends
+**SIGNOFF PASS** (signoff-3), with the kit's extra DRC rules left out as at a release, but two targets that the
+command does not measure miss: the idle and partial-load power ratios. Open items stand in `signoff/pending`. Every
+figure below names the run that made it; the run records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | 0 | SETUP_FIGURE | signoff-3 | SIGNOFF_COMMIT |
-| Hold, every mode and corner | 0 | HOLD_FIGURE | signoff-3 | SIGNOFF_COMMIT |
+| Setup, every mode, slow corner, 5% OCV | 0 | +0.599 ns (func and bist), +6.695 ns (shift) | signoff-3 | cb6bd56 |
+| Hold, every mode and corner | 0 | +0.065 ns (func and shift, fast corner) | signoff-3 | cb6bd56 |
 | Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | bench `full_load` | fe8deef |
 | Hit-to-stub latency | at most 24 clocks, identical every crossing | 15.3 clocks at most, identical in every run | bench, all runs | fe8deef |
-| Flops behind clock gates | at least 90% | 97.4% (6,507 of 6,680), routed database | `make clock-check` | 9442ead |
-| `clk` insertion delay from the pad | at most 3.5 ns | 2.734 ns, slow corner, routed and extracted | `make clock-check` | 9442ead |
-| Idle power | at most 15% of full load | **15.4%** (2.83 of 18.45 mW), routed netlist, extracted | power-2 | 9442ead |
-| Partial-load power | at most 50% of full load | **62.0%** (11.43 mW) | power-2 | 9442ead |
+| Flops behind clock gates | at least 90% | 97.4% (6,507 of 6,680), routed database | `make clock-check` | cb6bd56 |
+| `clk` insertion delay from the pad | at most 3.5 ns | 2.734 ns, slow corner, routed and extracted | `make clock-check` | cb6bd56 |
+| Idle power | at most 15% of full load | **15.3%** (2.83 of 18.48 mW), routed netlist, extracted | power-2 | cb6bd56 |
+| Partial-load power | at most 50% of full load | **62.0%** (11.45 mW) | power-2 | cb6bd56 |
 | No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | bench | fe8deef |
-| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | IR_FIGURE | signoff-3 | SIGNOFF_COMMIT |
-| BIST on all six macros, final netlist | all pass | 6 of 6 pass, both BIST runs of the bench | `make bist-final` | 9442ead |
-| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 chains of 371 or 372 flops | `make scan-shift` | 9442ead |
-| Four-state reset check, final netlist | no control output unknown | 22 of 22 outputs known | `make reset-check` | 9442ead |
-| DRC, LVS, density, with seal ring and fill | clean | DRC_FIGURE | signoff-3 | SIGNOFF_COMMIT |
+| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.47% (5.62 mV on VSS), maps in `doc/ir_map_*.png` | signoff-3 | cb6bd56 |
+| BIST on all six macros, final netlist | all pass | 6 of 6 pass, both BIST runs of the bench | `make bist-final` | cb6bd56 |
+| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 chains of 371 or 372 flops | `make scan-shift` | cb6bd56 |
+| Four-state reset check, final netlist | no control output unknown | 22 of 22 outputs known | `make reset-check` | cb6bd56 |
+| DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed; extra DRC rules not run | signoff-3 | cb6bd56 |
 | Size | about 32,000 cells | 37,734 cells | synthesis | 9442ead |
 
 The pad-limited outline is 2,480 um square: 23 pads of 80 um at minimum pitch on the west, south and east sides
@@ -46,11 +46,12 @@ holds 17 pads, and its supply pads are spread with gaps in whole 10 um of filler
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the design and bench checks of the sign-off
-command with mutants, synthesis with the cell count and the gated-flop share, the flow through detailed placement,
-the placed-design and floorplan checks, the sign-off command's early check of the constraints on the placed DEF,
-the proofs that the synthesized netlist equals the RTL and the placed netlist the synthesized one, the scan shift
-and the four-state reset check. Each check of the project's own runs once on a bad input and must fail there.
+The test command is `make ci`, which `.ci/run` calls. It runs the design and bench checks of the sign-off command
+with coverage (since RTL freeze) and mutants, synthesis with the cell count and the gated-flop share, the flow
+through detailed placement, the placed-design and floorplan checks, the sign-off command's early check of the
+constraints on the placed DEF, the proofs that the synthesized netlist equals the RTL and the placed netlist the
+synthesized one, the scan shift and the four-state reset check. Each check of the project's own runs once on a bad
+input and must fail there.
 
 | Target | Result |
 |---|---|
