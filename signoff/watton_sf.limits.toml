@@ -103,3 +103,8 @@ max = 3.0
 [[goal]]
 figure = "bench_max_hit_to_stub_clocks"
 max = 24
+
+# pad-limited outline at RTL freeze: 23 pads at minimum pitch on the west, south and east sides, 2,480 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6151000
