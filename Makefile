@@ -22,6 +22,7 @@ help:
 	@echo "make finish       clock tree, routing, GDS with seal ring and fill"
 	@echo "make signoff      everything to the GDS, the own checks and the whole sign-off run"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
+	@echo "make pinout       doc/pinout.rst, the pad table of the final layout checked against the interface"
 
 FORCE:
 
@@ -123,6 +124,7 @@ include flow/bist_sim.mk
 include flow/clock_check.mk
 include flow/ir_map.mk
 include flow/views.mk
+include flow/pinout.mk
 
 # the whole sign-off, from the sources to the GDS
 # The own checks of the final netlist and layout run first. The sign-off command's verdict decides the
