@@ -4,6 +4,7 @@
     "rtl/sync_2ff.sv",
     "rtl/sync_2ff_fall.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_gate_fall.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_or.sv",
     "rtl/reset_mux.sv",

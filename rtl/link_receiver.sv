@@ -26,16 +26,23 @@ module link_receiver (
   localparam logic [4:0] DISCARD_WORDS = 5'd17;
 
   // write side
-  logic [40:0] stage_q;
+  logic        stage_clk;
+  logic        stage_cmd_q;
+  logic        stage_empty_q;
+  logic [4:0]  stage_low_q;
+  logic [34:0] stage_high_q;
+  logic [39:0] stage_data;
   logic [3:0]  write_pointer_q;
   logic [4:0]  discard_count_q;
 
   logic [79:0] entry_data [ENTRIES];
+  logic [9:0]  entry_slot_empty [ENTRIES];
   logic [1:0]  entry_cmd [ENTRIES];
   logic        entry_empty [ENTRIES];
   logic        entry_valid [ENTRIES];
 
   logic [79:0] write_data;
+  logic [9:0]  write_slot_empty;
   logic [1:0]  write_cmd;
   logic        write_empty;
   logic        write_valid;
@@ -60,7 +67,9 @@ module link_receiver (
   logic [3:0]  restart_count_q;
   logic        link_running_q;
 
-  logic [79:0] word_data_q;
+  logic [69:0] word_high_q;
+  logic [9:0]  word_low_q;
+  logic [9:0]  word_slot_empty_q;
   logic [1:0]  word_cmd_q;
   logic        word_empty_q;
 
@@ -79,11 +88,11 @@ module link_receiver (
   logic        read_commit;
   logic [2:0]  read_index;
 
-  function automatic logic half_empty(input logic [39:0] half);
-    logic empty;
-    empty = 1'b1;
+  // a slot of 254 or 255 holds no hit
+  function automatic logic [4:0] half_slots_empty(input logic [39:0] half);
+    logic [4:0] empty;
     for (int slot = 0; slot < 5; slot++) begin
-      empty = empty && (half[8*slot+1 +: 7] == 7'h7f);
+      empty[slot] = (half[8*slot+1 +: 7] == 7'h7f);
     end
     return empty;
   endfunction
@@ -98,18 +107,50 @@ module link_receiver (
   endfunction
 
   // first half on the falling edge
+  // The command, the empty flag and bit 0 of each slot load at every falling edge. The upper seven bits of
+  // the five slots load only for a half that holds a hit, because an empty half restores them as all ones.
   always_ff @(negedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      stage_q <= '0;
+      stage_cmd_q <= 1'b0;
+      stage_empty_q <= 1'b1;
+      stage_low_q <= '1;
     end else begin
-      stage_q <= {hit_data, hit_cmd};
+      stage_cmd_q <= hit_cmd;
+      stage_empty_q <= &half_slots_empty(hit_data);
+      for (int slot = 0; slot < 5; slot++) begin
+        stage_low_q[slot] <= hit_data[8*slot];
+      end
+    end
+  end
+
+  clock_gate_fall u_stage_gate (
+    .clk_in      (link_clk),
+    .enable      (!(&half_slots_empty(hit_data))),
+    .test_enable (test_mode),
+    .clk_out     (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      stage_high_q <= '1;
+    end else begin
+      for (int slot = 0; slot < 5; slot++) begin
+        stage_high_q[7*slot +: 7] <= hit_data[8*slot+1 +: 7];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 5; slot++) begin
+      stage_data[8*slot +: 8] = {stage_empty_q ? 7'h7f : stage_high_q[7*slot +: 7], stage_low_q[slot]};
     end
   end
 
   // word at the end of the crossing
-  assign write_data = {stage_q[40:1], hit_data};
-  assign write_cmd = {stage_q[0], hit_cmd};
-  assign write_empty = half_empty(stage_q[40:1]) && half_empty(hit_data);
+  assign write_data = {stage_data, hit_data};
+  assign write_cmd = {stage_cmd_q, hit_cmd};
+  assign write_slot_empty = {half_slots_empty(stage_data), half_slots_empty(hit_data)};
+  assign write_empty = &write_slot_empty;
   assign write_valid = (discard_count_q == DISCARD_WORDS);
 
   assign write_count = gray_to_binary(write_pointer_q);
@@ -140,11 +181,15 @@ module link_receiver (
 
   // fifo entries
   // Each entry has its own gates, because the synthesis infers none behind the test-mode clock mux. An
-  // empty or discarded word loads only its flags and command, so its data flops stay gated.
+  // empty or discarded word loads only its flags and command. A word with hits loads the empty flag and
+  // bit 0 of every slot, and the upper seven bits only of the slots that hold a hit.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        flag_clk;
     logic        data_clk;
-    logic [79:0] data_q;
+    logic [9:0]  slot_clk;
+    logic [69:0] high_q;
+    logic [9:0]  low_q;
+    logic [9:0]  slot_empty_q;
     logic [1:0]  cmd_q;
     logic        empty_q;
     logic        valid_q;
@@ -177,13 +222,41 @@ module link_receiver (
 
     always_ff @(posedge data_clk or negedge link_rst_n) begin
       if (!link_rst_n) begin
-        data_q <= '0;
+        low_q <= '0;
+        slot_empty_q <= '1;
       end else begin
-        data_q <= write_data;
+        slot_empty_q <= write_slot_empty;
+        for (int slot = 0; slot < 10; slot++) begin
+          low_q[slot] <= write_data[8*slot];
+        end
       end
     end
 
-    assign entry_data[entry] = data_q;
+    for (genvar slot = 0; slot < 10; slot++) begin : g_slot
+      clock_gate u_slot_gate (
+        .clk_in      (data_clk),
+        .enable      (!write_slot_empty[slot]),
+        .test_enable (test_mode),
+        .clk_out     (slot_clk[slot])
+      );
+
+      always_ff @(posedge slot_clk[slot] or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+          high_q[7*slot +: 7] <= '0;
+        end else begin
+          high_q[7*slot +: 7] <= write_data[8*slot+1 +: 7];
+        end
+      end
+
+    end
+
+    always_comb begin
+      for (int slot = 0; slot < 10; slot++) begin
+        entry_data[entry][8*slot +: 8] = {high_q[7*slot +: 7], low_q[slot]};
+      end
+    end
+
+    assign entry_slot_empty[entry] = slot_empty_q;
     assign entry_cmd[entry] = cmd_q;
     assign entry_empty[entry] = empty_q;
     assign entry_valid[entry] = valid_q;
@@ -357,16 +430,37 @@ module link_receiver (
     end
   end
 
+  // The slot flags and bit 0 of each slot load with every word that has hits, the upper seven bits only
+  // for the slots that hold one.
   always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
-      word_data_q <= '0;
+      word_low_q <= '0;
+      word_slot_empty_q <= '1;
     end else if ((phase == 2'd0) && commit_data_q) begin
-      word_data_q <= entry_data[commit_index_q];
+      word_slot_empty_q <= entry_slot_empty[commit_index_q];
+      for (int slot = 0; slot < 10; slot++) begin
+        word_low_q[slot] <= entry_data[commit_index_q][8*slot];
+      end
     end
   end
 
-  // the data flops keep the last word, so the empty pattern is restored here
-  assign word_data = word_data_q | {80{word_empty_q}};
+  for (genvar slot = 0; slot < 10; slot++) begin : g_word_slot
+    always_ff @(posedge clk_read or negedge rst_n) begin
+      if (!rst_n) begin
+        word_high_q[7*slot +: 7] <= '0;
+      end else if ((phase == 2'd0) && commit_data_q && !entry_slot_empty[commit_index_q][slot]) begin
+        word_high_q[7*slot +: 7] <= entry_data[commit_index_q][8*slot+1 +: 7];
+      end
+    end
+  end
+
+  // the flops keep older data, so the empty pattern is restored here
+  always_comb begin
+    for (int slot = 0; slot < 10; slot++) begin
+      word_data[8*slot +: 8] = word_empty_q ? 8'hff
+                             : {word_slot_empty_q[slot] ? 7'h7f : word_high_q[7*slot +: 7], word_low_q[slot]};
+    end
+  end
   assign word_cmd = word_cmd_q;
   assign word_empty = word_empty_q;
 
