@@ -14,6 +14,7 @@ module coincidence_array #(
   output logic          match_valid
 );
 
+  logic [1:0] unit_phase;
   localparam int POSITIONS = 254;
   localparam int REGIONS = 16;
   localparam int REGION_WIDTH = 16;
@@ -58,6 +59,10 @@ module coincidence_array #(
   // root gate
   assign gate_enable = (phase == 2'd0 && (map_valid || near_valid_q))
                     || (phase == 2'd1 && (near_valid_q || match_valid_q));
+
+  // The registers below see the phase only while the unit gate is open, so that the phase decode of
+  // every region stays still in crossings that do not reach the unit.
+  assign unit_phase = gate_enable ? phase : 2'd3;
 
   // any hit in the run of 2**level positions that starts at each index
   always_comb begin
@@ -113,7 +118,7 @@ module coincidence_array #(
     if (!rst_n) begin
       near_limit_q <= '0;
       near_valid_q <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else if (unit_phase == 2'd0) begin
       near_limit_q <= window_limit;
       near_valid_q <= map_valid;
     end
@@ -131,7 +136,7 @@ module coincidence_array #(
         near_below_found_q[LOW +: WIDTH] <= '0;
         near_below_q[DISTANCE_WIDTH * LOW +: DISTANCE_WIDTH * WIDTH] <= '0;
         near_above_q[DISTANCE_WIDTH * LOW +: DISTANCE_WIDTH * WIDTH] <= '0;
-      end else if (phase == 2'd0 && (seed_region_new[region] || near_region_q[region])) begin
+      end else if (unit_phase == 2'd0 && (seed_region_new[region] || near_region_q[region])) begin
         near_region_q[region] <= seed_region_new[region];
         near_below_found_q[LOW +: WIDTH] <= below_found_next[LOW +: WIDTH];
         near_below_q[DISTANCE_WIDTH * LOW +: DISTANCE_WIDTH * WIDTH] <= below_distance_next[DISTANCE_WIDTH * LOW +: DISTANCE_WIDTH * WIDTH];
@@ -173,7 +178,7 @@ module coincidence_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_valid_q <= 1'b0;
-    end else if (phase == 2'd1) begin
+    end else if (unit_phase == 2'd1) begin
       match_valid_q <= near_valid_q;
     end
   end
@@ -186,7 +191,7 @@ module coincidence_array #(
       if (!rst_n) begin
         found_q[LOW +: WIDTH] <= '0;
         bend_q[4 * LOW +: 4 * WIDTH] <= '0;
-      end else if (phase == 2'd1 && (near_region_q[region] || (|found_q[LOW +: WIDTH]))) begin
+      end else if (unit_phase == 2'd1 && (near_region_q[region] || (|found_q[LOW +: WIDTH]))) begin
         found_q[LOW +: WIDTH] <= found_next[LOW +: WIDTH];
         bend_q[4 * LOW +: 4 * WIDTH] <= bend_next[4 * LOW +: 4 * WIDTH];
       end

@@ -13,6 +13,7 @@ module hit_map_builder (
   output logic         map_valid
 );
 
+  logic [1:0] unit_phase;
   localparam int POSITIONS = 254;
   localparam int REGIONS = 8;
   localparam int GATE_REGIONS = 16;
@@ -54,6 +55,10 @@ module hit_map_builder (
   assign gate_enable = (phase == 2'd1 && (!word_empty || crossing_valid_q))
                     || (phase == 2'd2 && (crossing_valid_q || map_valid_q));
 
+  // The registers below see the phase only while the unit gate is open, so that the phase decode of
+  // every region stays still in crossings that do not reach the unit.
+  assign unit_phase = gate_enable ? phase : 2'd3;
+
   // seed centroids
   for (genvar slot = 0; slot < SEEDS; slot++) begin : g_seed
     assign seed_centroid[slot] = word_data[79 - 8 * slot -: 8];
@@ -82,7 +87,7 @@ module hit_map_builder (
       corr_hit_q <= '0;
       window_q <= '0;
       crossing_valid_q <= 1'b0;
-    end else if (phase == 2'd1) begin
+    end else if (unit_phase == 2'd1) begin
       seed_hit_q <= seed_present;
       corr_hit_q <= corr_kept;
       window_q <= window_half_width[3] ? 3'd7 : window_half_width[2:0];
@@ -95,7 +100,7 @@ module hit_map_builder (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         seed_position_q[slot] <= '0;
-      end else if (phase == 2'd1 && seed_present[slot]) begin
+      end else if (unit_phase == 2'd1 && seed_present[slot]) begin
         seed_position_q[slot] <= seed_centroid[slot];
       end
     end
@@ -105,7 +110,7 @@ module hit_map_builder (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         corr_position_q[slot] <= '0;
-      end else if (phase == 2'd1 && corr_present[slot]) begin
+      end else if (unit_phase == 2'd1 && corr_present[slot]) begin
         corr_position_q[slot] <= corr_corrected[slot];
       end
     end
@@ -164,7 +169,7 @@ module hit_map_builder (
     if (!rst_n) begin
       map_window_q <= '0;
       map_valid_q <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (unit_phase == 2'd2) begin
       map_window_q <= window_q;
       map_valid_q <= crossing_valid_q;
     end
@@ -178,7 +183,7 @@ module hit_map_builder (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         seed_map_q[LOW +: WIDTH] <= '0;
-      end else if (phase == 2'd2 && (seed_gate_new[region] || (|seed_map_q[LOW +: WIDTH]))) begin
+      end else if (unit_phase == 2'd2 && (seed_gate_new[region] || (|seed_map_q[LOW +: WIDTH]))) begin
         seed_map_q[LOW +: WIDTH] <= seed_map_next[LOW +: WIDTH];
       end
     end
@@ -186,7 +191,7 @@ module hit_map_builder (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         corr_map_q[LOW +: WIDTH] <= '0;
-      end else if (phase == 2'd2 && (corr_gate_new[region] || (|corr_map_q[LOW +: WIDTH]))) begin
+      end else if (unit_phase == 2'd2 && (corr_gate_new[region] || (|corr_map_q[LOW +: WIDTH]))) begin
         corr_map_q[LOW +: WIDTH] <= corr_map_next[LOW +: WIDTH];
       end
     end

@@ -14,6 +14,7 @@ module stub_selector (
   output logic          out_clk
 );
 
+  logic [1:0] unit_phase;
   localparam int POSITIONS = 254;
   localparam int REGIONS = 16;
   localparam int REGION_WIDTH = 16;
@@ -63,6 +64,10 @@ module stub_selector (
   // root gate
   assign gate_enable = (phase == 2'd2 && (match_valid || rank_valid_q))
                     || (phase == 2'd0 && (rank_valid_q || stub_valid_q));
+
+  // The registers below see the phase only while the unit gate is open, so that the phase decode of
+  // every region stays still in crossings that do not reach the unit.
+  assign unit_phase = gate_enable ? phase : 2'd3;
 
   // counts within blocks of four
   assign found_padded = {2'b00, found};
@@ -117,7 +122,7 @@ module stub_selector (
     if (!rst_n) begin
       found_count_q <= '0;
       rank_valid_q <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (unit_phase == 2'd2) begin
       found_count_q <= block_prefix[BLOCK_LEVELS][BLOCKS - 1];
       rank_valid_q <= match_valid;
     end
@@ -133,7 +138,7 @@ module stub_selector (
       if (!rst_n) begin
         rank_region_q[region] <= 1'b0;
         rank_q[2 * LOW +: 2 * WIDTH] <= '0;
-      end else if (phase == 2'd2 && (found_region[region] || rank_region_q[region])) begin
+      end else if (unit_phase == 2'd2 && (found_region[region] || rank_region_q[region])) begin
         rank_region_q[region] <= found_region[region];
         rank_q[2 * LOW +: 2 * WIDTH] <= rank_next[2 * LOW +: 2 * WIDTH];
       end
@@ -171,7 +176,7 @@ module stub_selector (
         stub_hit_q[stub] <= 1'b0;
         stub_position_q[stub] <= '0;
         stub_bend_q[stub] <= '0;
-      end else if (phase == 2'd0 && (found_count_q[stub] || stub_hit_q[stub])) begin
+      end else if (unit_phase == 2'd0 && (found_count_q[stub] || stub_hit_q[stub])) begin
         stub_hit_q[stub] <= found_count_q[stub];
         stub_position_q[stub] <= stub_position[stub];
         stub_bend_q[stub] <= stub_bend[stub];
@@ -182,7 +187,7 @@ module stub_selector (
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       stub_valid_q <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else if (unit_phase == 2'd0) begin
       stub_valid_q <= rank_valid_q;
     end
   end
