@@ -104,6 +104,12 @@ if {abs($by_groups - $total) > 1e-3 * $total} {
   fail [format "standard cells give %.4e W by LEF class and %.4e W by the timer's groups" $total $by_groups]
 }
 
+# power by cell kind and by clock branch
+source [file join [file dirname [info script]] breakdown.tcl]
+if {abs($::breakdown_sum - $total) > 1e-6 * $total} {
+  fail [format "the kinds sum to %.4e W, the standard cells to %.4e W" $::breakdown_sum $total]
+}
+
 # annotation coverage
 report_activity_annotation -report_unannotated > $out/unannotated.txt
 set missing [dict create standard 0 macro 0 pad 0 other 0]
