@@ -124,6 +124,7 @@ include flow/bist_sim.mk
 include flow/clock_check.mk
 include flow/ir_map.mk
 include flow/views.mk
+include flow/floorplan_picture.mk
 include flow/pinout.mk
 
 # the whole sign-off, from the sources to the GDS
