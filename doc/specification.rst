@@ -327,38 +327,138 @@ Power and clock gating
 ----------------------
 
 The idle budget (15% of full-load standard-cell power) can only be met if most of the clock tree stops near its
-root. Root clock gates in ``u_clock_reset`` feed each unit, and each opens only for work:
+root. Root clock gates in ``u_clock_reset`` feed each unit, and each opens only for the edges at which its unit
+has work. A phase in the table names the edge that ends it, as in the crossing schedule, and a non-empty crossing
+is one with at least one centroid below 254. The enables are those with ``test_mode`` at 0.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 76
 
    * - Gate
-     - Opens for
+     - Enable
    * - ``u_gate_link_read``
-     - the read side's S1 register, once per crossing
+     - phase 0, when the word committed for S1 is non-empty or has a command, or S1 still holds a non-empty word
+       or a command. Always while the synchronized ``rst_n`` level is low
    * - ``u_gate_trigger``
-     - fast command registers, once per crossing
+     - phase 1 of every crossing. Always while the synchronized ``rst_n`` level is low
    * - ``u_gate_hit_map``
-     - S2 and S3 of a non-empty crossing, and the crossing after it
+     - phase 1 when S1 or S2 holds a non-empty crossing, phase 2 when S2 or S3 does
    * - ``u_gate_coincidence``
-     - S4 and S5 of a non-empty crossing, and the crossing after it
+     - phase 0 when S3 or S4 holds a non-empty crossing, phase 1 when S4 or S5 does
    * - ``u_gate_stub_selector``
-     - S6 and S7 of a non-empty crossing, and the crossing after it
+     - phase 2 when S5 or S6 holds a non-empty crossing, phase 0 when S6 or S7 does
    * - ``u_gate_record``
-     - the record pipeline of a non-empty crossing, ring writes and trigger reads
+     - phase 2 when S1 holds a non-empty word or the entry or record register holds a crossing with hits, and
+       phase 1 when the record register does (stub capture). Phase 2 of every crossing until 512 crossings have
+       passed without a ring write, which clears the occupancy map, and the clock after a BIST run
    * - ``u_gate_derandomizer``
-     - derandomizer writes, readout while an event is queued or being sent
+     - phase 2 when S2 holds a trigger, a trigger was accepted one slot earlier, the derandomizer was read in the
+       same slot or an event is being sent. Phase 0 of a derandomizer write, phase 1 of a derandomizer read and
+       the clock after a BIST run
    * - ``u_gate_bist``
-     - a BIST run
+     - while a BIST run is in progress and in the clock after it. Otherwise only as the BIST rule below allows
    * - ``u_gate_config``
-     - a configuration transfer
+     - the clock of a configuration transfer. Always while the synchronized ``ring_rst_n`` level is low
 
-Below the root gates the maps and the coincidence registers are gated by region of 16 positions, the
-occupancy map of the latency ring by group of 32 slots, and the centroid, stub and record fields by slot, on
-the data they hold, so a partial-load crossing clocks only the regions and slots that have hits. Each FIFO entry is gated by its own write. Only the phase counter, the
-``out_clk`` divider and output stage, the synchronizers, the FIFO pointers, the hit link staging register and the
-ring shift register run ungated. The share of flops behind a clock gate and the three workload powers are
-recorded with the runs.
+Below the root gates the maps and the coincidence registers are gated by region of 16 positions, the ranks by
+region and the stubs by stub, the occupancy map of the latency ring by group of 32 slots, and the centroid and
+stub fields of the record by slot, on the data they hold. Each FIFO entry is gated by its own write and each of
+its slots by its hit, and each macro and its read capture register have gates of their own. Only the phase
+counter, the link receiver's pointers, read control and status, the command, empty flag and low bits of the hit
+link staging register, the discard counter, the output stages and the ``out_clk`` divider, the configuration
+transfer control, the synchronizers and the ring shift register run ungated. The share of flops behind a clock
+gate and the three workload powers are recorded with the runs.
+
+With no trigger, event, BIST run or configuration transfer in progress, a crossing that follows an empty one and
+carries no command opens gates as the next table gives, at the edges of its own stages. The crossing after a non-empty one opens the same root gates once more to clear what it left, and
+below them only the regions, slots and stubs that still hold a hit. A full crossing, with a hit in every slot,
+differs from a partial one only in the number of regions and slots it opens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Enable
+     - Empty crossing
+     - Partial crossing
+     - Full crossing
+   * - ``u_gate_trigger``
+     - phase 1
+     - phase 1
+     - phase 1
+   * - ``u_gate_link_read``
+     - never
+     - phase 0 (S1)
+     - phase 0 (S1)
+   * - ``u_gate_hit_map``, ``u_gate_coincidence``, ``u_gate_stub_selector``
+     - never
+     - S2 to S7
+     - S2 to S7
+   * - map region (S3)
+     - none
+     - regions with a centroid of that layer
+     - regions with a centroid of that layer
+   * - coincidence region (S4, S5)
+     - none
+     - regions with a seed
+     - regions with a seed
+   * - rank region (S6) and stub field (S7)
+     - none
+     - regions with a found position, stubs found
+     - regions with a found position, stubs found
+   * - ``u_gate_record``
+     - phase 2, only while the occupancy map is being cleared
+     - phase 2 of its S1 slot and the two slots after it, phase 1 for the stubs
+     - phase 2 of its S1 slot and the two slots after it, phase 1 for the stubs
+   * - record slot field
+     - none
+     - slots with a hit
+     - all ten
+   * - occupancy group
+     - the group of the slot being cleared, while the map is cleared
+     - the group of the slot written
+     - the group of the slot written
+   * - ring bank macros
+     - never
+     - one write at phase 2
+     - one write at phase 2
+   * - FIFO entry data gate
+     - never
+     - the entry written, and its slots with a hit
+     - the entry written, and all ten slots
+   * - ``u_gate_derandomizer``, ``u_gate_bist``, ``u_gate_config``
+     - never
+     - never
+     - never
+
+The units' own gates and register enables follow these rules:
+
+- A ring bank's macro clock pulses only in a clock in which the bank is read (phase 1) or written (phase 2), or
+  while the BIST select register is 1. Its read capture register is clocked only at phase 2 of a slot whose phase
+  1 read the bank, or while the BIST select register is 1.
+- A derandomizer bank's macro clock pulses only for a write (phase 0) or a read (phase 1), or while the BIST
+  select register is 1. Its read capture register is loaded only at phase 2 of a slot in which the bank was read,
+  or while the BIST select register is 1, and holds the event's record until the next read.
+- The BIST unit's clock is stopped while no test runs, apart from single clocks that arm or start a run. With the
+  BIST select register at 0, ``u_gate_bist`` opens only at the phase 2 clock at which a run starts, in the clock
+  after a run ends, and while ``bist_start`` is 0 and the unit has not been armed since ``rst_n`` or the last run.
+  With ``bist_start`` held at 1 after a run, or at 0 after arming, it stays shut.
+- A region of the S4 registers loads only when the seed map has a bit in it or had one in the crossing before. A
+  region of the S5 found and bend registers loads only at phase 1, and only when its S4 region holds a seed or it
+  still holds a found bit.
+- The record's entry and record stages load a slot's upper seven centroid bits only for a slot that holds a hit,
+  and a stub field only for a found stub. The hit flags restore the empty slots.
+- A FIFO entry's data flops are clocked only for a valid non-empty word, and the upper seven bits of a slot only
+  for a slot that holds a hit. An empty or discarded word loads only the entry's flags and command. In the same
+  way the staging register loads the upper bits of a half only when the half holds a hit, and S1 those of a slot
+  only for a slot with a hit.
+- The derandomizer write stage takes a trigger's lagging ID and its error and dropped flags only at phase 2 of the
+  slot after the trigger was accepted.
+
+A register clocked or loaded more often than these rules allow takes the value it already holds, or one that
+nothing reads before the next proper load. No output pin shows the difference, so a check of these rules must
+observe the enables themselves.
 
 Floorplan
 ---------
