@@ -150,11 +150,16 @@ Link receiver
 -------------
 
 Write side (``hit_clk``). The first half of a word (41 bits with its command bit) is captured on the falling
-``hit_clk`` edge into a staging register. On the rising edge that ends the word, the staging register and the
-second half straight from the pads are written into the FIFO entry at the write pointer, and the pointer
-advances. An empty word writes only its empty flag, valid flag and command bits, and the read side restores the
-empty pattern. The first 17 words after the write side leaves reset are written with the valid flag at 0. The
-write side never refuses a word. The write pointer is a 4-bit Gray count over the 8 entries.
+``hit_clk`` edge into a staging register. Its command bit, bit 0 of each of its five slots and a flag for a half
+without a hit load at every falling edge, and the upper seven bits of each slot only for a half with a hit. An
+empty half is read back as 0x7f in those bits. On the rising edge that ends the word, the staging register and
+the second half straight from the pads are written into the FIFO entry at the write pointer, and the pointer
+advances. An empty word writes only its empty flag, valid flag and command bits. A word with a hit also writes
+one empty flag and bit 0 for every slot, and the upper seven bits of the slots that hold a hit. The read side
+restores 0x7f in the upper bits of every empty slot, and 255 in every slot of an empty word, so a word reaches S1
+as it was sent, except that the slots of an empty word all read 255. The first 17 words after the write side
+leaves reset are written with the valid flag at 0. The write side never refuses a word. The write pointer is a
+4-bit Gray count over the 8 entries.
 
 Read side (``clk``). The write pointer crosses through two-flop synchronizers. After ``rst_n`` the read side
 measures for eight crossings the phase in which the synchronized pointer changes. The read is decided at phase
