@@ -60,6 +60,7 @@ module latency_ring (
   logic             ring_read;
   logic             ring_capture;
   logic             ring_men;
+  logic             ring_memory_clk;
   logic [8:0]       ring_addr;
   logic [8:0]       write_slot;
   logic [7:0]       write_mask;
@@ -103,6 +104,7 @@ module latency_ring (
   logic             derand_read;
   logic             derand_capture;
   logic             derand_men;
+  logic             derand_memory_clk;
   logic [5:0]       derand_addr;
   logic             derand_bist_men;
   logic [6:0]       read_pointer_q;
@@ -499,11 +501,12 @@ module latency_ring (
   // readout output stage
   // Each line is the exclusive OR of a rising and a falling register, so one register changes at
   // each output edge and the line does not glitch.
+  // The registers load only where their value changes, so an idle readout is not clocked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rise_q <= '0;
       fall_hold_q <= '0;
-    end else if (phase == 2'd0) begin
+    end else if (phase == 2'd0 && {rise_bit ^ fall_q, fall_bit} != {rise_q, fall_hold_q}) begin
       rise_q <= rise_bit ^ fall_q;
       fall_hold_q <= fall_bit;
     end
@@ -512,7 +515,7 @@ module latency_ring (
   always_ff @(negedge clk or negedge fall_rst_n) begin
     if (!fall_rst_n) begin
       fall_q <= '0;
-    end else if (phase == 2'd2) begin
+    end else if (phase == 2'd2 && (fall_hold_q ^ rise_q) != fall_q) begin
       fall_q <= fall_hold_q ^ rise_q;
     end
   end
@@ -552,8 +555,24 @@ module latency_ring (
   // macros
   assign derand_bist_men = bist_men && (bist_addr[8:6] == 3'd0);
 
+  // Each row of macros takes the clock through one gate of its own near the root, so the branches out to the
+  // macros stop in every clock without an access, a capture or a BIST run.
+  clock_gate u_ring_memory_gate (
+    .clk_in      (clk),
+    .enable      (ring_men || ring_capture || bist_select),
+    .test_enable (test_mode),
+    .clk_out     (ring_memory_clk)
+  );
+
+  clock_gate u_derand_memory_gate (
+    .clk_in      (clk),
+    .enable      (derand_men || derand_capture || bist_select),
+    .test_enable (test_mode),
+    .clk_out     (derand_memory_clk)
+  );
+
   sram_ring_bank u_ring_bank0 (
-    .clk         (clk),
+    .clk         (ring_memory_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .men         (ring_men),
@@ -572,7 +591,7 @@ module latency_ring (
   );
 
   sram_ring_bank u_ring_bank1 (
-    .clk         (clk),
+    .clk         (ring_memory_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .men         (ring_men),
@@ -591,7 +610,7 @@ module latency_ring (
   );
 
   sram_ring_bank u_ring_bank2 (
-    .clk         (clk),
+    .clk         (ring_memory_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .men         (ring_men),
@@ -610,7 +629,7 @@ module latency_ring (
   );
 
   sram_ring_bank u_ring_bank3 (
-    .clk         (clk),
+    .clk         (ring_memory_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .men         (ring_men),
@@ -631,7 +650,7 @@ module latency_ring (
   assign ring_bist_dout = ring_data;
 
   sram_derand_bank u_derand_bank0 (
-    .clk         (clk),
+    .clk         (derand_memory_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .men         (derand_men),
@@ -650,7 +669,7 @@ module latency_ring (
   );
 
   sram_derand_bank u_derand_bank1 (
-    .clk         (clk),
+    .clk         (derand_memory_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .men         (derand_men),
