@@ -25,6 +25,26 @@ define simulate_netlist
 poppy sim -nospecify -f $(1) --top $(2) --threads 4 --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# the power model of a bench, a C++ harness around the netlist, as FOLDER/Vbench:
+# $(call verilate_power,TOP,RESET,SOURCES,HARNESS,FOLDER,JOBS)
+# Gate optimization stays off, because with it the trace of the design stopped Verilator with an internal
+# error. Without it a random start can miss the first reset edge of the flops, so every run starts from zeros
+# (POWER_SIM_START). The kit's pad models have inout pins, which are taken for drivers of the bench's variables
+# (ASSIGNIN).
+define verilate_power
+rm -rf $(5)/obj
+poppy verilate --cc --exe --build --timing --trace-saif --trace-underscore -fno-gate --x-initial unique \
+  --x-assign unique -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  -Wno-ASSIGNIN -Wno-SPECIFYIGN --top-module $(1) --prefix Vbench -CFLAGS -DBENCH_RESET=$(1)__DOT__$(2) \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -j $(6) --threads 1 -Mdir $(5)/obj $(abspath $(3) $(4)) \
+  > $(5)/build.log 2>&1 || { grep -m 20 '%Error' $(5)/build.log || tail -20 $(5)/build.log; exit 1; }
+cp $(5)/obj/Vbench $(5)/Vbench
+rm -rf $(5)/obj
+endef
+
+# seed and start of every run of that model
+POWER_SIM_START := +verilator+seed+1 +verilator+rand+reset+0
+
 EQUIVALENCE_DIR = build/eqcheck
 
 .PHONY: eqcheck
