@@ -62,26 +62,16 @@ $(POWER_SIM)/trace.vlt: $(POWER_BENCH) scripts/power/trace_config.py
 	  --design $(POWER_DESIGN_TOP) --reset $(POWER_RESET) \
 	  --untraced $(filter-out $(POWER_BENCH),$(POWER_BENCH_FILES)) -o $@
 
-# With the gate optimization the trace of the design stops the compiler with an internal error, so it is
-# switched off. Without it a random start can miss the first reset edge of the flops, so every run starts
-# from zeros. The kit's pad models have inout pins, which the compiler takes for drivers of the bench's
-# variables (ASSIGNIN).
-$(POWER_SIM)/Vbench: $(POWER_SIM)/trace.vlt $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH_FILES) scripts/power/activity.cpp
-	rm -rf $(POWER_SIM)/obj
-	verilator --cc --exe --build --timing --trace-saif --trace-underscore -fno-gate --x-initial unique \
-	  --x-assign unique -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-	  -Wno-ASSIGNIN -Wno-SPECIFYIGN --top-module $(POWER_BENCH_TOP) --prefix Vbench \
-	  -CFLAGS -DBENCH_RESET=$(POWER_BENCH_TOP)__DOT__$(POWER_RESET) \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -j $(POWER_JOBS) --threads 1 \
-	  -Mdir $(POWER_SIM)/obj $(abspath $(POWER_SIM)/trace.vlt $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH_FILES)) \
-	  $(abspath scripts/power/activity.cpp) > $(POWER_SIM)/build.log 2>&1 || { grep -m 20 '%Error' $(POWER_SIM)/build.log; exit 1; }
-	cp $(POWER_SIM)/obj/Vbench $@
-	rm -rf $(POWER_SIM)/obj
+POWER_SOURCES = $(POWER_SIM)/trace.vlt $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH_FILES)
+POWER_HARNESS := scripts/power/activity.cpp
+
+$(POWER_SIM)/Vbench: $(POWER_SOURCES) $(POWER_HARNESS)
+	$(call verilate_power,$(POWER_BENCH_TOP),$(POWER_RESET),$(POWER_SOURCES),$(POWER_HARNESS),$(POWER_SIM),$(POWER_JOBS))
 
 # activity per workload
 .SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(foreach file,start.saif end.saif window.saif, \
   $(POWER_DIR)/$(workload)/$(file)))
-POWER_RUN = $(POWER_SIM)/Vbench +test=$* +period_ns=$(POWER_PERIOD_NS) $(POWER_PLUSARGS) +verilator+seed+1 +verilator+rand+reset+0
+POWER_RUN = $(POWER_SIM)/Vbench +test=$* +period_ns=$(POWER_PERIOD_NS) $(POWER_PLUSARGS) $(POWER_SIM_START)
 
 $(POWER_DIR)/%/start.saif: $(POWER_SIM)/Vbench
 	mkdir -p $(@D)
