@@ -15,8 +15,6 @@ module stub_selector (
 );
 
   logic [1:0] unit_phase;
-  logic [17:0] stub_rise_next;
-  logic [17:0] stub_fall_next;
   localparam int POSITIONS = 254;
   localparam int REGIONS = 16;
   localparam int REGION_WIDTH = 16;
@@ -198,23 +196,19 @@ module stub_selector (
   // Each line is the exclusive or of a rising and a falling register, so only one register changes at each
   // output edge. Both reset to zero and are kept relative to the idle lower half. The rising register takes
   // the word that s7 loads on the same edge. While the gate is shut, s6 and s7 are both empty, so the two agree.
-  // A register loads only where its value changes, so an output stage that repeats the idle word is not clocked.
-  assign stub_rise_next = stub_word_next[35:18] ^ stub_fall_q ^ IDLE_LINES;
-  assign stub_fall_next = stub_word[17:0] ^ stub_rise_q ^ IDLE_LINES;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stub_rise_q <= '0;
-    end else if (phase == 2'd0 && stub_rise_next != stub_rise_q) begin
-      stub_rise_q <= stub_rise_next;
+    end else if (phase == 2'd0) begin
+      stub_rise_q <= stub_word_next[35:18] ^ stub_fall_q ^ IDLE_LINES;
     end
   end
 
   always_ff @(negedge clk or negedge fall_rst_n) begin
     if (!fall_rst_n) begin
       stub_fall_q <= '0;
-    end else if (phase == 2'd2 && stub_fall_next != stub_fall_q) begin
-      stub_fall_q <= stub_fall_next;
+    end else if (phase == 2'd2) begin
+      stub_fall_q <= stub_word[17:0] ^ stub_rise_q ^ IDLE_LINES;
     end
   end
 
