@@ -159,6 +159,42 @@ foreach iterm [load_pins $root_net] {
     [expr { $centre_y + ($y - $centre_y) * $scale }]
 }
 
+# region gates
+# Every gate that the root or a unit gate drives directly stands in a bank beside its driver, so that
+# the wiring which every crossing clocks ends at the bank, and each region's own branch runs only
+# while its gate is open. The bank grows away from the root. Gates on the forwarded clock's paths and
+# at the SRAMs are placed again below.
+proc bank_gates { net x y centre_x centre_y } {
+  set gates {}
+  foreach iterm [load_pins $net] {
+    set gate [$iterm getInst]
+    if { [$gate findITerm GCLK] != "NULL" && [[$iterm getMTerm] getName] == "CLK"
+         && ![regexp $::env(CTS_ROOT_GATES) [$gate getName]] } {
+      lappend gates [$gate getName]
+    }
+  }
+  set columns [expr { max(1, int(ceil(sqrt([llength $gates])))) }]
+  set x_step [expr { $x < $centre_x ? -$::env(CTS_BANK_PITCH_X) : $::env(CTS_BANK_PITCH_X) }]
+  set y_step [expr { $y < $centre_y ? -$::env(CTS_BANK_PITCH_Y) : $::env(CTS_BANK_PITCH_Y) }]
+  set index 0
+  foreach name [lsort $gates] {
+    move_to [[ord::get_db_block] findInst $name] [expr { $x + $x_step * ($index % $columns) }] \
+      [expr { $y + $y_step * ($index / $columns) }]
+    incr index
+  }
+  return $gates
+}
+
+set banked [bank_gates $root_net [expr { $centre_x + $::env(CTS_BANK_PITCH_X) }] $centre_y $centre_x $centre_y]
+foreach iterm [load_pins $root_net] {
+  set gate [$iterm getInst]
+  if { [regexp $::env(CTS_ROOT_GATES) [$gate getName]] } {
+    lassign [centroid [list $gate]] x y
+    lappend banked {*}[bank_gates [output_net $gate] $x $y $centre_x $centre_y]
+  }
+}
+puts "[llength $banked] region gates placed in banks beside the root and the unit gates"
+
 # forwarded clock and its data
 # The out_clk divider and the first clock cells of the stub and readout registers share one tap
 # at the east edge beside the out_clk pad, so that the forwarded clock and the data it times part
@@ -312,3 +348,9 @@ foreach macro [$block getInsts] {
 puts "[llength $::sram_clock_gates] SRAM clock gates kept off the tree"
 
 detailed_placement
+
+# The tree builder would move each region gate to the middle of its registers, so once legal the
+# banks stay where they stand.
+foreach name $banked {
+  [$block findInst $name] setPlacementStatus FIRM
+}

@@ -62,3 +62,5 @@ foreach inst [$block getInsts] {
 }
 puts "$swapped flops swapped to [$scan_master getName]"
 global_connect
+
+source [file join [file dirname [info script]] gate_merge.tcl]
