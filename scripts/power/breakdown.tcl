@@ -1,7 +1,8 @@
 # Power of the standard cells by kind, and of the clock tree by the gate that it hangs below.
 # Sourced by power.tcl once the activity is read, with $standard (the standard-cell instances), $scene
-# and $out set. It writes breakdown.tsv (kind and mW), tree.tsv (tree buffers and gates by branch) and
-# repair.tsv (the repair and hold buffers that take the most power, with the net that they drive).
+# and $out set. It writes breakdown.tsv (kind and mW), tree.tsv (tree buffers and gates by branch),
+# tree_cells.tsv (each tree cell with its branch and place) and repair.tsv (the repair and hold buffers
+# that take the most power, with the net that they drive).
 #
 # Kinds:
 #   flop           edge-triggered registers
@@ -116,6 +117,8 @@ proc breakdown_level {gate} {
 }
 
 set kinds {flop clock_gate tree_buffer repair_buffer other_logic}
+set cells [open $out/tree_cells.tsv w]
+puts $cells "mw\tinstance\tcell\tbranch\tx_um\ty_um"
 set power [dict create]
 foreach kind $kinds {
   dict set power $kind 0.0
@@ -136,6 +139,9 @@ foreach inst $standard {
       set key "[breakdown_level $above]\t$above\t$kind"
     }
     dict set tree $key [expr {([dict exists $tree $key] ? [dict get $tree $key] : 0.0) + $inst_power}]
+    lassign [$db_inst getLocation] x y
+    puts $cells [format "%.5f\t%s\t%s\t%s\t%.1f\t%.1f" [expr {$inst_power * 1e3}] $name [$master getName] $above \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
   } elseif {[breakdown_is_register $master]} {
     set kind flop
   } elseif {[breakdown_is_gate $master]} {
@@ -155,6 +161,8 @@ foreach inst $standard {
   }
   dict set power $kind [expr {[dict get $power $kind] + $inst_power}]
 }
+
+close $cells
 
 set file [open $out/breakdown.tsv w]
 puts $file "kind\tmw"
