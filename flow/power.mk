@@ -24,9 +24,10 @@ POWER_PARTIAL_MAX_PCT := 50
 
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-POWER_CELL_LIB := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_CORNER := typ_1p20V_25C
+POWER_CELL_LIB := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(POWER_CORNER).lib
 POWER_LIBS := $(POWER_CELL_LIB) $(POWER_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $(foreach sram,$(POWER_SRAMS),$(POWER_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+  $(foreach sram,$(POWER_SRAMS),$(POWER_KIT)/sg13g2_sram/lib/$(sram)_$(POWER_CORNER).lib)
 POWER_RC := $(FLOW_PLATFORM)/setRC.tcl
 
 design_key = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
@@ -37,7 +38,7 @@ POWER_RESET := $(call design_key,d["reset"]["port"])
 POWER_PERIOD_NS := $(call design_key,d["clocks"][0]["period_ns"])
 POWER_BENCH := $(filter %/$(POWER_BENCH_TOP).sv,$(POWER_BENCH_FILES))
 
-.PHONY: power power-placed power-table power-selftest
+.PHONY: power power-placed power-table power-doc power-selftest power-table-selftest
 
 power-placed: power
 
@@ -117,13 +118,29 @@ $(POWER_DIR)/%/result.tsv: $(POWER_DIR)/%/window.saif $(POWER_DEF) $(POWER_SPEF)
 power_check = python3 scripts/power/table.py --idle-max $(POWER_IDLE_MAX_PCT) --partial-max $(POWER_PARTIAL_MAX_PCT)
 
 power-table: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/result.tsv) scripts/power/table.py
-	$(power_check) --clocks $(POWER_DIR)/clocks.tsv -o $(POWER_DIR)/power.tsv \
+	$(power_check) --clocks $(POWER_DIR)/clocks.tsv --breakdown $(POWER_DIR)/breakdown.tsv -o $(POWER_DIR)/power.tsv \
 	  $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload))
+
+# hand-off table of a routed run that is already there, e.g.
+#   make power-doc POWER_DOC_RUN=power-2 POWER_DOC_COMMIT=cb6bd56
+# The ratios are reported there, met or not, so a missed limit does not stop the table.
+POWER_DOC_DIR ?= build/power_routed
+POWER_DOC_LAYOUT ?= routed netlist with extracted parasitics
+
+power-doc: scripts/power/table.py
+	@test -n "$(POWER_DOC_RUN)" -a -n "$(POWER_DOC_COMMIT)" \
+	  || { echo "power-doc: POWER_DOC_RUN and POWER_DOC_COMMIT name the run and its commit" >&2; exit 1; }
+	@git rev-parse --quiet --verify "$(POWER_DOC_COMMIT)^{commit}" > /dev/null \
+	  || { echo "power-doc: $(POWER_DOC_COMMIT) is no commit of this repository" >&2; exit 1; }
+	$(power_check) --limits report --corner $(POWER_CORNER) --layout "$(POWER_DOC_LAYOUT)" --run $(POWER_DOC_RUN) \
+	  --commit $(POWER_DOC_COMMIT) --rst doc/power_table.rst \
+	  $(foreach workload,$(POWER_WORKLOADS),$(POWER_DOC_DIR)/$(workload))
 
 # An idle run as busy as full load must fail the ratio check, and a missing activity file the power run.
 POWER_SELFTEST := $(POWER_DIR)/selftest
 
-power-selftest: $(POWER_DIR)/full_load/window.saif $(POWER_DIR)/full_load/result.tsv $(POWER_DIR)/partial_load/result.tsv
+power-selftest: $(POWER_DIR)/full_load/window.saif $(POWER_DIR)/full_load/result.tsv $(POWER_DIR)/partial_load/result.tsv \
+  | power-table-selftest
 	rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)/idle
 	$(call power_inputs,idle,$<,$(POWER_SELFTEST)/idle) openroad -exit -no_init -threads 1 scripts/power/power.tcl \
 	  > $(POWER_SELFTEST)/idle/power.log 2>&1 || { tail -5 $(POWER_SELFTEST)/idle/power.log; exit 1; }
@@ -134,3 +151,29 @@ power-selftest: $(POWER_DIR)/full_load/window.saif $(POWER_DIR)/full_load/result
 	  -threads 1 scripts/power/power.tcl > $(POWER_SELFTEST)/absent.log 2>&1
 	grep -q 'absent.saif is missing' $(POWER_SELFTEST)/absent.log || { cat $(POWER_SELFTEST)/absent.log; exit 1; }
 	@echo "the power check failed an idle run as busy as full load, and a missing activity file"
+
+# A result without the macro power, and a breakdown of two workloads of three, must fail the table.
+POWER_TABLE_CASES := tests/cases/power_table
+POWER_TABLE_SELFTEST := $(POWER_DIR)/table_selftest
+power_table_case = $(foreach workload,$(POWER_WORKLOADS),$(POWER_TABLE_SELFTEST)/$(1)/$(workload))
+
+power-table-selftest: scripts/power/table.py
+	rm -rf $(POWER_TABLE_SELFTEST)
+	for case in whole no_macro some_breakdown; do mkdir -p $(POWER_TABLE_SELFTEST)/$$case \
+	  && cp -r $(POWER_TABLE_CASES)/. $(POWER_TABLE_SELFTEST)/$$case; done
+	$(power_check) --limits report --breakdown $(POWER_TABLE_SELFTEST)/whole/breakdown.tsv \
+	  -o $(POWER_TABLE_SELFTEST)/whole/power.tsv --rst $(POWER_TABLE_SELFTEST)/whole/power_table.rst --run selftest \
+	  --commit 0000000 --corner $(POWER_CORNER) --layout "$(POWER_DOC_LAYOUT)" $(call power_table_case,whole) \
+	  > $(POWER_TABLE_SELFTEST)/whole.log 2>&1 || { cat $(POWER_TABLE_SELFTEST)/whole.log; exit 1; }
+	test -s $(POWER_TABLE_SELFTEST)/whole/power_table.rst -a -s $(POWER_TABLE_SELFTEST)/whole/breakdown.tsv
+	sed -i '/^macro_w\t/d' $(POWER_TABLE_SELFTEST)/no_macro/full_load/result.tsv
+	! $(power_check) -o $(POWER_TABLE_SELFTEST)/no_macro/power.tsv $(call power_table_case,no_macro) \
+	  > $(POWER_TABLE_SELFTEST)/no_macro.log 2>&1
+	grep -q '^FAIL input: .*/full_load/result.tsv: no macro_w$$' $(POWER_TABLE_SELFTEST)/no_macro.log \
+	  || { cat $(POWER_TABLE_SELFTEST)/no_macro.log; exit 1; }
+	rm $(POWER_TABLE_SELFTEST)/some_breakdown/idle/breakdown.tsv
+	! $(power_check) -o $(POWER_TABLE_SELFTEST)/some_breakdown/power.tsv $(call power_table_case,some_breakdown) \
+	  > $(POWER_TABLE_SELFTEST)/some_breakdown.log 2>&1
+	grep -q '^FAIL input: breakdown.tsv of full_load, partial_load but not of idle$$' \
+	  $(POWER_TABLE_SELFTEST)/some_breakdown.log || { cat $(POWER_TABLE_SELFTEST)/some_breakdown.log; exit 1; }
+	@echo "the power table failed a result without macro power and a breakdown of two workloads of three"
