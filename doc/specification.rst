@@ -375,6 +375,15 @@ link staging register, the discard counter, the output stages and the ``out_clk`
 transfer control, the synchronizers and the ring shift register run ungated. The share of flops behind a clock
 gate and the three workload powers are recorded with the runs.
 
+Each enable has exactly one gate. The gates that the root or a root gate drives stand in a bank beside their
+driver near the core centre, and each drives its own branch of the tree out to its registers. An open root gate
+therefore clocks only the short wiring to its bank, and a shut region gate stops its whole branch at the bank.
+The four ring banks and the two derandomizer banks take the clock through one gate per row
+(``u_ring_memory_gate`` and ``u_derand_memory_gate`` in ``u_latency_ring``), which also stands beside the root
+and opens for an access or a read capture of its row, or while the BIST select register is 1. The macro and
+capture gates of each bank hang below it at the macro. The readout output registers load only where their
+value changes.
+
 With no trigger, event, BIST run or configuration transfer in progress, a crossing that follows an empty one and
 carries no command opens gates as the next table gives, at the edges of its own stages. The crossing after a non-empty one opens the same root gates once more to clear what it left, and
 below them only the regions, slots and stubs that still hold a hit. A full crossing, with a hit in every slot,
@@ -496,7 +505,8 @@ Floorplan
      - signals on Metal1 to Metal5
    * - Clock
      - ``clk`` pad to a root buffer at the core centre by a trunk through the gap, the root gates within about
-       100 um of it, then a balanced tree. ``hit_clk`` has its own short tree over the link receiver
+       100 um of it, and beside each of them a bank of the gates it drives. Each gate of a bank drives its own
+       branch out to its registers. ``hit_clk`` has its own short tree over the link receiver
 
 Margins
 -------
