@@ -23,6 +23,9 @@ help:
 	@echo "make signoff      everything to the GDS, the own checks and the whole sign-off run"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "make pinout       doc/pinout.rst, the pad table of the final layout checked against the interface"
+	@echo "make floorplan-picture doc/floorplan.png, the floorplan by unit from the final DEF"
+	@echo "make power-doc    doc/power_table.rst, the hand-off power table of a routed power run"
+	@echo "make drc-extra    the kit's extra DRC rules on the final GDS, outside the whole run"
 
 FORCE:
 
@@ -142,3 +145,13 @@ own-checks: final
 signoff: own-checks
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; exit $$status
+
+# The kit's extra DRC rules are left out of the whole run, as at a release over 10,000 cells. They run here on
+# the final GDS alone, from a copy of the configuration with them switched on (hours, mostly on one core).
+.PHONY: drc-extra
+
+drc-extra: final
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/signoff/extra_rules.toml
+	grep -q '^extra_rules = true$$' build/signoff/extra_rules.toml
+	signoff run build/signoff/extra_rules.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc-extra
