@@ -444,11 +444,21 @@ module link_receiver (
     end
   end
 
+  // Synthesis infers no gate on an enable that the FIFO crossing reaches, so each slot has one of its own.
   for (genvar slot = 0; slot < 10; slot++) begin : g_word_slot
-    always_ff @(posedge clk_read or negedge rst_n) begin
+    logic word_slot_clk;
+
+    clock_gate u_word_slot_gate (
+      .clk_in      (clk_read),
+      .enable      ((phase == 2'd0) && commit_data_q && !entry_slot_empty[commit_index_q][slot]),
+      .test_enable (test_mode),
+      .clk_out     (word_slot_clk)
+    );
+
+    always_ff @(posedge word_slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         word_high_q[7*slot +: 7] <= '0;
-      end else if ((phase == 2'd0) && commit_data_q && !entry_slot_empty[commit_index_q][slot]) begin
+      end else begin
         word_high_q[7*slot +: 7] <= entry_data[commit_index_q][8*slot+1 +: 7];
       end
     end
