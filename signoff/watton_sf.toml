@@ -61,8 +61,8 @@ reason = "the FIFO's Gray write pointer and the ring's request and acknowledge t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_link_receiver.g_entry[*].data_q", "u_core.u_link_receiver.g_entry[*].cmd_q", "u_core.u_link_receiver.g_entry[*].empty_q", "u_core.u_link_receiver.g_entry[*].valid_q"]
-reason = "a FIFO entry is read a clock after the synchronized write pointer shows it written, and is not written again for seven crossings"
+from = ["u_core.u_link_receiver.g_entry[*].high_q", "u_core.u_link_receiver.g_entry[*].low_q", "u_core.u_link_receiver.g_entry[*].slot_empty_q", "u_core.u_link_receiver.g_entry[*].cmd_q", "u_core.u_link_receiver.g_entry[*].empty_q", "u_core.u_link_receiver.g_entry[*].valid_q"]
+reason = "a FIFO entry is read a clock after the synchronized write pointer shows it written, and is not written again for seven crossings. Its slot flags also open the slot gates of the read register, which they reach stable"
 
 [[crossing]]
 scheme = "qualified"
