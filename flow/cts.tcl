@@ -143,6 +143,7 @@ puts "clock trunk from [$clock_pad getName] at x $trunk_x um to the root at $cen
 # root clock gates
 # Each unit gate sits at most CTS_ROOT_GATE_REACH from the root, towards the loads it drives.
 set reach $::env(CTS_ROOT_GATE_REACH)
+set root_gates {}
 foreach iterm [load_pins $root_net] {
   set gate [$iterm getInst]
   if { ![regexp $::env(CTS_ROOT_GATES) [$gate getName]] } {
@@ -157,6 +158,7 @@ foreach iterm [load_pins $root_net] {
   set scale [expr { $distance > $reach ? $reach / $distance : 1.0 }]
   move_to $gate [expr { $centre_x + ($x - $centre_x) * $scale }] \
     [expr { $centre_y + ($y - $centre_y) * $scale }]
+  lappend root_gates [$gate getName]
 }
 
 # region gates
@@ -327,6 +329,12 @@ foreach macro [$block getInsts] {
     error "no register captures the read data of [$macro getName]"
   }
   set capture_gate [[driver_of $capture_net] getInst]
+  # a gate shared by two macros would stand at one of them and clock the other late
+  foreach seen $::sram_clock_gates {
+    if { [$gate getName] in $seen || [$capture_gate getName] in $seen } {
+      error "[$macro getName] shares a clock or capture gate with another macro: [$gate getName], [$capture_gate getName]"
+    }
+  }
 
   # both gates beside the macro's clock pin, on the side its pins face
   set pin_box [[$macro findITerm A_CLK] getBBox]
@@ -349,8 +357,8 @@ puts "[llength $::sram_clock_gates] SRAM clock gates kept off the tree"
 
 detailed_placement
 
-# The tree builder would move each region gate to the middle of its registers, so once legal the
-# banks stay where they stand.
-foreach name $banked {
+# The tree builder would move each gate to the middle of its registers, so once legal the root gates
+# and the banks stay where they stand.
+foreach name [concat $root_gates $banked] {
   [$block findInst $name] setPlacementStatus FIRM
 }
