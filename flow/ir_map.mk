@@ -5,7 +5,7 @@ IR_SUPPLY_V = 1.2
 # $(call ir_map,IR_FOLDER,PNG_PREFIX,LOG)
 define ir_map
 python3 scripts/ir_map.py --ir $(1) --def $(IR_RUN)/layout/final.def --lef $(FLOW_SRAM_LEFS) --supply $(IR_SUPPLY_V) \
-  --power VDD --ground VSS --png-prefix $(2) > $(3) 2>&1
+  --power VDD --ground VSS --png-prefix $(2) $(if $(wildcard $(1)/VDD.tcl),--grid-power $(1)/VDD.tcl) > $(3) 2>&1
 endef
 
 .PHONY: ir-map ir-map-selftest
@@ -28,4 +28,6 @@ ir-map-selftest:
 	! $(call ir_map,tests/cases/ir_malformed,$(IR_MAP_DIR)/selftest/malformed_,$(IR_MAP_DIR)/selftest/malformed.log)
 	grep -q '^FAIL .*VDD.voltage.csv line [0-9]*: unparsed' $(IR_MAP_DIR)/selftest/malformed.log
 	grep -q '^FAIL .*VSS.voltage.csv is missing' $(IR_MAP_DIR)/selftest/malformed.log
-	@echo "the IR map caught the cut, empty, malformed and missing voltage files"
+	! $(call ir_map,tests/cases/ir_no_watts,$(IR_MAP_DIR)/selftest/no_watts_,$(IR_MAP_DIR)/selftest/no_watts.log)
+	grep -q '^FAIL .*VDD.tcl: no instance powers' $(IR_MAP_DIR)/selftest/no_watts.log
+	@echo "the IR map caught the cut, empty, malformed and missing voltage files, and a drop script with no powers"

@@ -8,7 +8,7 @@ import zlib
 
 MAP_SIZE = 560
 MARGIN = 16
-TITLE_HEIGHT = 56
+TITLE_HEIGHT = 78
 BAR_WIDTH = 24
 LABEL_WIDTH = 120
 SCALE = 2
@@ -227,7 +227,19 @@ def coverage_pct(points, core, macros):
     return 100.0 * len(covered) / len(logic)
 
 
-def draw(path, rail, drops, die, core, macros, supply):
+def read_grid_power(path):
+    """Sum of the instance powers that the sign-off command's drop analysis fed to the grid, in W."""
+    text = open(path).read()
+    match = re.search(r'^set ::so::watts \[list (.*)\]$', text, re.M)
+    if not match:
+        raise MapError(f"{path}: no instance powers")
+    values = re.findall(r'"[^"]*" "([-+0-9.eE]+)"', match.group(1))
+    if not values:
+        raise MapError(f"{path}: no instance powers")
+    return sum(float(value) for value in values)
+
+
+def draw(path, rail, drops, die, core, macros, supply, load=None):
     worst = max(drop for _, _, drop in drops)
     least = min(drop for _, _, drop in drops)
     span = max(worst - least, 1e-9)
@@ -286,6 +298,10 @@ def draw(path, rail, drops, die, core, macros, supply):
     canvas.text(MARGIN, 8, f"{rail.upper()} STATIC DROP")
     canvas.text(MARGIN, 30, f"WORST {worst * 1000:.2f} mV ({worst / supply * 100:.2f}%), "
                             f"SCALE {least * 1000:.2f} - {worst * 1000:.2f} mV")
+    if load:
+        watts, factor, limit = load
+        canvas.text(MARGIN, 52, f"AT {watts * 1000:.1f} mW, {factor:.2f} X: {factor * worst / supply * 100:.2f}% "
+                                f"(LIMIT {limit:g}%)")
     write_png(path, width, height, canvas.pixels, palette())
     return least, worst
 
@@ -299,11 +315,23 @@ def main():
     parser.add_argument("--power", nargs="+", default=[], help="nets at the supply")
     parser.add_argument("--ground", nargs="+", default=[], help="nets at 0 V")
     parser.add_argument("--png-prefix", required=True, help="PNG of a net is PREFIX + its name in lower case")
+    parser.add_argument("--grid-power", help="the drop analysis script of one rail, for the power it was fed")
+    parser.add_argument("--factor", type=float, default=1.25, help="load factor of the limit")
+    parser.add_argument("--limit-pct", type=float, default=2.0, help="limit on the drop at that factor")
     args = parser.parse_args()
 
     rails = [(net, True) for net in args.power] + [(net, False) for net in args.ground]
     if not rails:
         parser.error("no net given")
+    load = None
+    if args.grid_power:
+        try:
+            load = (read_grid_power(args.grid_power), args.factor, args.limit_pct)
+        except (MapError, OSError) as error:
+            print(f"FAIL {error}")
+            return 1
+        print(f"FIGURE ir_grid_power_mw {load[0] * 1000:.2f}")
+
     errors = []
     voltages = {}
     for net, _ in rails:
@@ -326,12 +354,17 @@ def main():
         points = voltages[net]
         drops = [(x, y, args.supply - volts if is_power else volts) for x, y, volts in points]
         covered = coverage_pct(points, core, macros)
-        least, worst = draw(f"{args.png_prefix}{net.lower()}.png", net, drops, die, core, macros, args.supply)
+        least, worst = draw(f"{args.png_prefix}{net.lower()}.png", net, drops, die, core, macros, args.supply, load)
         print(f"FIGURE ir_{net.lower()}_nodes {len(points)}")
         print(f"FIGURE ir_{net.lower()}_logic_coverage_pct {covered:.1f}")
         print(f"FIGURE ir_{net.lower()}_drop_min_mv {least * 1000:.2f}")
         print(f"FIGURE ir_{net.lower()}_drop_worst_mv {worst * 1000:.2f}")
         print(f"FIGURE ir_{net.lower()}_drop_worst_pct {worst / args.supply * 100:.3f}")
+        if load:
+            scaled = load[1] * worst / args.supply * 100
+            print(f"FIGURE ir_{net.lower()}_drop_scaled_pct {scaled:.3f}")
+            if scaled > load[2]:
+                errors.append(f"{net}: {scaled:.2f}% at {load[1]:g} times the load, over {load[2]:g}%")
         if covered < MIN_COVERAGE_PCT:
             errors.append(f"{net}: nodes in only {covered:.1f}% of the core outside the macros, below {MIN_COVERAGE_PCT:.0f}%")
         if least < -0.01 * args.supply:

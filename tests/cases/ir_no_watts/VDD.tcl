@@ -1,0 +1,3 @@
+namespace eval ::so {}
+set ::so::net "VDD"
+set ::so::volts "1.2"
