@@ -191,6 +191,15 @@ package watton_model_pkg;
     bit      during_reset;
   } config_epoch_t;
 
+  // read phase from a lock on. From the link change at unsure_from until the lock at known_from the core can
+  // still report the phase of its previous measurement (held).
+  typedef struct {
+    real unsure_from;
+    real known_from;
+    int  held;
+    int  phase;
+  } read_phase_epoch_t;
+
   typedef struct {
     real         rise;
     logic [35:0] observed;
@@ -247,6 +256,7 @@ package watton_model_pkg;
     bit locked;
     real latency;
     int read_phase;
+    read_phase_epoch_t read_phase_epochs[$];
     bit latency_seen;
     real max_latency;
 
@@ -412,6 +422,7 @@ package watton_model_pkg;
       dropped_total = 0;
       dropped_pending = 0;
       anchored = 0;
+      read_phase_epochs.delete();
     endfunction
 
     function void core_release(real time_ns);
@@ -567,6 +578,7 @@ package watton_model_pkg;
         if (!latency_seen || latency > max_latency)
           max_latency = latency;
         latency_seen = 1;
+        read_phase_found(rise);
         note($sformatf("stub words follow the hit link by %0.3f clocks (read phase %0d), found at slot %0d after release",
                        latency / period, read_phase, slots[index].since_release));
       end
@@ -588,12 +600,45 @@ package watton_model_pkg;
             locked = 1;
             latency = found;
             read_phase = phase;
+            read_phase_found(rise);
             check_never_locked();
             note($sformatf("no stub word identified its crossing; slots follow the interface table, %0.3f clocks (read phase %0d)",
                            latency / period, read_phase));
             return;
           end
         end
+    endfunction
+
+    function void read_phase_found(real time_ns);
+      read_phase_epoch_t epoch;
+      epoch.unsure_from = unlocked_launch;
+      epoch.known_from = time_ns;
+      epoch.held = read_phase_epochs.size() > 0 ? read_phase_epochs[read_phase_epochs.size() - 1].phase : 0;
+      epoch.phase = read_phase;
+      read_phase_epochs.push_back(epoch);
+    endfunction
+
+    // A snapshot is checked only when it is shifted out, often after a later relock, so its phase is looked up
+    // by the time it was taken. Each bit set is a value that it may hold, and none is set while the phase is
+    // not known.
+    function bit [3:0] read_phases_between(real from, real to);
+      bit [3:0] phases;
+      real pending;
+      real next_from;
+      pending = locked ? relock_from : unlocked_launch;
+      if (read_phase_epochs.size() == 0 || to >= pending || from < read_phase_epochs[0].unsure_from)
+        return '0;
+      phases = '0;
+      foreach (read_phase_epochs[index]) begin
+        next_from = index + 1 < read_phase_epochs.size() ? read_phase_epochs[index + 1].unsure_from : 1.0e30;
+        if (from < read_phase_epochs[index].known_from && to >= read_phase_epochs[index].unsure_from) begin
+          phases[read_phase_epochs[index].held] = 1;
+          phases[read_phase_epochs[index].phase] = 1;
+        end
+        if (from < next_from && to >= read_phase_epochs[index].known_from)
+          phases[read_phase_epochs[index].phase] = 1;
+      end
+      return phases;
     endfunction
 
     function void check_never_locked();
@@ -871,11 +916,13 @@ package watton_model_pkg;
     endfunction
 
     // status that the core must report for a snapshot taken between from and to
-    function void status_expected(real from, real to, output status_t value, output status_t care);
+    function void status_expected(real from, real to, output status_t value, output status_t care,
+                                  output bit [3:0] phases);
       int drops_before;
       int drops_within;
       value = '0;
       care = '0;
+      phases = '0;
       if (in_reset || from < release_time + 1500.0) begin
         if (in_reset && from > reset_fall) begin
           care.dropped_count = '1;
@@ -912,10 +959,12 @@ package watton_model_pkg;
           care.link_running = 0;
         end
       end
-      if (locked) begin
-        care.measured_read_phase = '1;
-        value.measured_read_phase = 2'(read_phase);
-      end
+      phases = read_phases_between(from, to);
+      for (int phase = 0; phase < 3; phase++)
+        if (phases == 4'(1 << phase)) begin
+          care.measured_read_phase = '1;
+          value.measured_read_phase = 2'(phase);
+        end
     endfunction
 
     function void finish();

@@ -514,23 +514,36 @@ module watton_sf_tb;
       ring_tick(1'b1, 1'b0);
   endtask
 
+  function automatic string phase_choices(bit [3:0] phases);
+    string text;
+    if (phases == '0)
+      return "any";
+    text = "";
+    for (int phase = 0; phase < 4; phase++)
+      if (phases[phase])
+        text = text == "" ? $sformatf("%0d", phase) : $sformatf("%s or %0d", text, phase);
+    return text;
+  endfunction
+
   task automatic check_status(status_t seen);
     status_t value;
     status_t care;
-    board.status_expected(last_load_time, last_load_time + 1000.0, value, care);
+    bit [3:0] phases;
+    board.status_expected(last_load_time, last_load_time + 1000.0, value, care, phases);
     value = value | (load_bist_value & load_bist_care);
     care = care | load_bist_care;
     ring_status_checks++;
     if (board.verbose > 0)
-      $display("status loaded at %0.3f ns: %b, expected %b where %b", last_load_time, seen, value, care);
+      $display("status loaded at %0.3f ns: %b, expected %b where %b, phase %s", last_load_time, seen, value, care,
+               phase_choices(phases));
     if ($isunknown(seen))
       board.fail("status", $sformatf("status read at %0.3f ns has unknown bits: %b", last_load_time, seen));
-    if (((seen ^ value) & care) != '0)
-      board.fail("status", $sformatf("status loaded at %0.3f ns: seen busy %0d done %b fail %b dropped %0d restarts %0d phase %0d running %0d error %0d, expected (where checked) busy %0d done %b fail %b dropped %0d restarts %0d phase %0d running %0d error %0d, checked %b",
+    if (((seen ^ value) & care) != '0 || (phases != '0 && !phases[seen.measured_read_phase]))
+      board.fail("status", $sformatf("status loaded at %0.3f ns: seen busy %0d done %b fail %b dropped %0d restarts %0d phase %0d running %0d error %0d, expected (where checked) busy %0d done %b fail %b dropped %0d restarts %0d phase %s running %0d error %0d, checked %b",
                                      last_load_time, seen.bist_busy, seen.bist_done, seen.bist_fail, seen.dropped_count,
                                      seen.restart_count, seen.measured_read_phase, seen.link_running, seen.link_error,
                                      value.bist_busy, value.bist_done, value.bist_fail, value.dropped_count,
-                                     value.restart_count, value.measured_read_phase, value.link_running, value.link_error, care));
+                                     value.restart_count, phase_choices(phases), value.link_running, value.link_error, care));
   endtask
 
   function automatic string ring_differences(logic [77:0] seen, logic [77:0] wanted, logic [77:0] known);
@@ -798,7 +811,7 @@ module watton_sf_tb;
       core_reset_assert();
       repeat (4) @(posedge clk);
       #(period / 4.0);
-      test_mode = 1;
+      test_mode <= 1;
       repeat (4) @(posedge clk);
       #(period / 4.0);
       core_reset_release();
@@ -806,7 +819,10 @@ module watton_sf_tb;
       test_mode_release = $realtime;
       repeat (30 + trial) @(posedge clk);
       #(period / 4.0);
-      test_mode = 0;
+
+      // The release of test_mode can raise out_clk in the same time step. It is stored nonblocking so
+      // that the wait below is armed before that rise in every simulator.
+      test_mode <= 0;
       @(posedge out_clk);
       test_mode_phase[trial] = $rtoi($floor(($realtime - test_mode_release) / period + 0.5)) % 3;
       core_reset_assert();
@@ -819,7 +835,7 @@ module watton_sf_tb;
     // out_clk held low in test mode, then back to operation through both resets
     core_reset_assert();
     ring_reset_assert();
-    test_mode = 1;
+    test_mode <= 1;
     crossings(4);
     core_reset_release();
     ring_reset_release();
@@ -831,7 +847,7 @@ module watton_sf_tb;
     core_reset_assert();
     ring_reset_assert();
     crossings(4);
-    test_mode = 0;
+    test_mode <= 0;
     crossings(4);
     ring_reset_release();
     core_reset_release();
