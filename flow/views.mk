@@ -38,7 +38,7 @@ $(1) $(OPENROAD_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(2) > $(3) 2>&1 |
 endef
 
 $(VIEWS_DIR)/watton_sf.lef: $(VIEWS_ODB) flow/views/abstract.tcl | flow-router
-	$(call views_session,VIEWS_ODB=$(abspath $<) VIEWS_OUT=$(abspath $@),flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
+	$(call views_session,VIEWS_ODB=$(abspath $<) VIEWS_OUT=$(abspath $@) VIEWS_PORT_LAYER=$(call config_value,IO_PORT_LAYER),flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
 
 $(VIEWS_DIR)/watton_sf.v: $(VIEWS_ODB) flow/views/netlist.tcl | flow-router
 	$(call views_session,VIEWS_ODB=$(abspath $<) VIEWS_OUT=$(abspath $@),flow/views/netlist.tcl,$(VIEWS_WORK)/netlist.log)
