@@ -101,3 +101,58 @@ before the RTL was written.
      - The words on the first 18 ``hit_clk`` edges after ``rst_n`` are discarded by rule, from the 19th all count,
        and reading starts with the newest word. The same rule holds after a link error
      - ``core_reset`` run: commands sent on edges 17 to 20, latency checked from the first counted word
+
+Review of the clock structure for power
+---------------------------------------
+
+The clock structure was changed after power-2 (one gate per enable, the region gates in banks beside their root
+gate, the SRAM rows behind gates of their own, the link receiver gated by slot, and the region logic reading the
+phase only while its unit gate is open). A reviewer who had no part in the change worked idle, partial and full
+load, scan shift and capture, and BIST through the trial layouts before the final one was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Folding gates with equal enables also folded the gates of the source: the four ring banks' macro gates
+       became one gate that clocked all four macros from one place, and their capture gates one more. The macro
+       clocks reached 3.77 to 4.15 ns from the pad, after their capture registers, and the ring reads missed
+       setup by 0.66 ns
+     - high
+     - Only gates whose test enable synthesis tied low are folded. The clock-tree stage stops with an error when
+       two macros share a clock or capture gate
+     - clock-tree stage (``make finish``), ``sram_capture_lag`` in the stage reports, signoff-5 slack and
+       clocks
+   * - C2
+     - The tree builder moved the banked gates back to the middle of their registers (median 320 to 430 um from
+       their unit gate), and the BIST and configuration root gates about 500 um from the root, so the first
+       estimate measured an unbanked tree and the ungated tree ran out to those two gates
+     - high
+     - The root gates and the banks are held in place once legal
+     - power-3 (steps A and B), power-5
+   * - C3
+     - The read register's upper slot bits had no clock gate, since synthesis infers none on an enable that the
+       FIFO crossing reaches: 70 flop edges a partial-load crossing where 21 suffice
+     - medium
+     - A clock gate per slot on the read clock, and the crossing entry lists the slot flags that open them
+     - power-5 (link receiver edges per crossing), signoff-5 crossings
+   * - C4
+     - The structure still misses the partial-load ratio. With idle at about 16% of full load in the placed
+       estimate, partial load must lose 1.25 mW of its 6.80 mW above idle, below the 42% share of flop edges
+       that the partial workload itself sets
+     - high
+     - None within this structure. The ratio stays open with its best figure and cause in the list of open items
+     - power-3, power-4, power-5
+   * - C5
+     - The slot gates and the held phase change nothing that a pin shows, so their mutants survive in the control
+       draw unless a proof settles them
+     - medium
+     - The enables are stated as rules in the Watton-SF specification (Power and clock gating). The bench sees
+       only the pins, so no run checks them
+     - sign-off mutants (signoff-5), listed as a weakness in the README

@@ -119,3 +119,43 @@ cause, fix and figures.
      - pass
      - 853,955 um2, 39.9%
      - signoff-3
+   * - power-3
+     - cb6bd56 against e87ef72 to 85c2d0e
+     - placed with the tree, three workloads
+     -
+     -
+     -
+     -
+     -
+     - partial 62.7% to 57.9%, idle 16.2% to 16.4% (placed estimate)
+     - power-3
+   * - power-4
+     - c2c37e3
+     - routed netlist, three workloads
+     -
+     -
+     -
+     -
+     -
+     - partial 56.5%, idle 14.2% of 15.45 mW
+     - power-4
+   * - signoff-4
+     - c2c37e3
+     - whole sign-off run, stopped after crossings failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-4
+   * - power-5
+     - a9b66df, 6ab8758 (bench)
+     - routed netlist, three workloads
+     -
+     -
+     -
+     -
+     -
+     - partial 56.6%, idle 14.8% of 15.80 mW
+     - power-5
