@@ -161,7 +161,7 @@ although they carry no data there.
 Sign-off figures
 ----------------
 
-The figures are those of the whole sign-off run signoff-3 on the final layout of commit cb6bd56, and of the own
+The figures are those of the whole sign-off run signoff-5 on the final layout of commit a9b66df, and of the own
 checks made on the same layout with it. Slack is the worst over the three corners, and the corner is named.
 A later run replaces this table.
 
@@ -171,52 +171,52 @@ A later run replaces this table.
 
    * - Item
      - Limit
-     - signoff-3, layout cb6bd56
+     - signoff-5, layout a9b66df
    * - hit link inputs
      - 0
-     - setup +0.882 ns (slow), hold +0.315 ns (fast)
+     - setup +0.825 ns (slow), hold +0.264 ns (fast)
    * - stub lines
      - 0
-     - setup +1.614 ns (slow), hold +2.982 ns (slow)
+     - setup +1.341 ns (slow), hold +2.771 ns (slow)
    * - readout lines
      - 0
-     - setup +1.296 ns (slow), hold +3.124 ns (slow)
+     - setup +1.411 ns (slow), hold +2.696 ns (slow)
    * - ring inputs
      - 0
-     - setup +47.504 ns (slow), hold +0.593 ns (fast)
+     - setup +46.204 ns (slow), hold +0.859 ns (fast)
    * - ring output
      - 0
-     - setup +41.021 ns (slow), hold +2.884 ns (fast)
+     - setup +40.761 ns (slow), hold +2.896 ns (fast)
    * - reset paths from ``rst_n`` and ``ring_rst_n``
      - 0
-     - +2.821 ns and +4.131 ns (slow)
+     - +2.212 ns and +2.622 ns (slow)
    * - tester inputs, shift mode
      - 0
-     - setup +7.479 ns (slow, ``scan_en``), hold +0.104 ns (fast)
+     - setup +8.058 ns (slow), hold +0.102 ns (fast)
    * - tester outputs, shift mode
      - 0
-     - setup +6.695 ns (slow, ``ro_data``), hold +2.178 ns (fast)
+     - setup +6.341 ns (slow, ``ro_data``), hold +2.322 ns (fast)
    * - worst path of the chip, every mode
      - 0
-     - setup +0.599 ns (func and bist, slow), hold +0.065 ns (func and shift, fast)
+     - setup +0.825 ns (func and bist, slow), hold +0.074 ns (func and shift, fast)
    * - ``clk`` insertion delay from the pad, slow corner
      - 3.5 ns
-     - 2.734 ns (``make clock-check``)
+     - 2.900 ns (``make clock-check``)
    * - mean clock arrival at the registers, slow corner
      -
-     - ``clk`` 2.290 ns, ``hit_clk`` 1.506 ns, ``ring_clk`` 1.535 ns
+     - ``clk`` 2.565 ns, ``hit_clk`` 1.775 ns, ``ring_clk`` 1.516 ns
    * - clock skew over the port registers, slow corner
      - ``clk`` 0.5 ns, ``hit_clk`` 0.75 ns, ``ring_clk`` 3 ns
-     - 0.329 ns, 0.518 ns, 0.039 ns
+     - 0.207 ns, 0.417 ns, 0.043 ns
    * - power of the full-load run
      -
-     - 46.8 mW, of which 28.3 mW in the pads and 0.8 mW in the macros
-   * - workload power, routed netlist, standard cells (run power-2)
+     - 44.5 mW, of which 28.3 mW in the pads and 0.8 mW in the macros
+   * - workload power, routed netlist, standard cells (run power-5)
      - partial load 50%, idle 15% of full load
-     - partial load 62.0%, idle 15.3%
-   * - static IR drop at full load
-     - 1.6% per rail
-     - ``VDD`` 5.09 mV (0.42%), ``VSS`` 5.62 mV (0.47%)
+     - partial load 56.6%, idle 14.8% of 15.80 mW
+   * - static IR drop at full load, 16.2 mW fed to the grid
+     - 1.6% per rail (2% at 1.25 times)
+     - ``VDD`` 4.76 mV (0.40%), ``VSS`` 5.19 mV (0.43%); 0.54% at 1.25 times
    * - scan shift, final netlist
      - 18 chains
      - 18 of 18 chains pass (``make scan-shift``)
@@ -228,10 +228,11 @@ A later run replaces this table.
      - 12 of 12 pass their check (``make views-check``)
    * - DRC and LVS, with seal ring and fill
      - clean
-     - DRC 3 of 3, LVS 23 of 23, the kit's extra DRC rules not run
+     - DRC 3 of 3, LVS 23 of 23, the kit's extra DRC rules run apart (see Known limits and open items)
 
-The power section of the README gives the standard-cell power of each workload and the ratios. The static drop
-maps of both core rails follow, drawn by ``make ir-map`` from the drop data of the same run.
+The power table (Workload power, written by ``make power-doc``) gives the power of each workload, standard
+cells, macros and pads apart, and the ratios. The static drop maps of both core rails follow, drawn by
+``make ir-map`` from the drop data of the same run.
 
 .. figure:: ir_map_vdd.png
 
@@ -333,10 +334,9 @@ back.
      - nothing, though DRC and LVS treated the kit's cells as black boxes
    * - abstract
      - ``watton_sf.lef``
-     - macro ``watton_sf`` of the die size, one pin on Metal5 over the bond pad of each signal, the die's metal as
-       obstructions
-     - every supply bond pad but one for each of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` (the west pads of
-       the core supplies and one north pad of each pad-ring supply)
+     - macro ``watton_sf`` of the die size, one pin on Metal5 over the bond pad of each of the 86 pads, signals
+       and supplies, the die's metal as obstructions
+     - nothing that a placement needs
    * - netlist
      - ``watton_sf.v``
      - every logic cell, pad cell and macro of the routed chip, the clock tree, repair buffers and scan chains
@@ -361,21 +361,23 @@ back.
 Known limits and open items
 ---------------------------
 
-The run signoff-3 on the layout of commit cb6bd56 ends with SIGNOFF PASS, but the following stand open or were
+The run signoff-5 on the layout of commit a9b66df ends with SIGNOFF PASS, but the following stand open or were
 not checked.
 
-* Partial-load and idle power miss the specification's ratios (Sign-off figures, run record power-2). At partial
-  load the clock tree below the unit gates toggles as at full load. Idle is mostly the root tree, the output
-  stage and the link staging register, which run in every workload. Both targets are listed open with the
-  sign-off configuration.
-* The kit's extra DRC rules were not run on this layout, as at a release. They last ran, and only in part, on the
-  layout of signoff-1. The 926 markers where a bond pad meets its pad cell are noted and not counted.
+* Partial-load power misses the specification's ratio: 56.6% of full load against 50% (run record power-5). Every
+  workload carries a floor of 14.8% of full load in the tree above the clock gates, the output stages, the link
+  receiver's read side and the phase counter, and above that floor partial load takes 49% of full load's power.
+  The target is listed open with the sign-off configuration. Idle power meets its limit (14.8% against 15%).
+* The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the
+  final GDS (``make drc-extra``, run record drc-extra-1). The 926 markers where a bond pad meets its pad cell are
+  noted and not counted.
 * DRC and LVS treat the SRAM macros, pad cells, corner and filler cells and bond pads as black boxes.
-* The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, leaves the
-  pads' own current out and does not analyse ``IOVDD`` and ``IOVSS``. Sign-off power comes from a simulation
-  without cell delays, so glitch power is left out.
-* The abstract has one bond pad per supply net, so the other ten supply bond pads are found only in the pinout
-  table.
+* The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, the ``VDD``
+  and ``VSS`` pads on the west side, so its figures are higher than with all ten core supply pads bonded. It
+  leaves the pads' own current out and does not analyse ``IOVDD`` and ``IOVSS``. Sign-off power comes from a
+  simulation without cell delays, so glitch power is left out.
+* The layout's DEF has one pin per supply net. The abstract adds a pin on the bond pad of every other supply pad,
+  so the LEF shows all 14.
 * The equivalence proofs hold with ``scan_en`` and ``test_mode`` at 0 only. The crossing check takes ``scan_en``
   as 0 and covers structure only, and the crossings that ``rst_n`` makes outside its synchronizers are listed
   with a reason rather than proved.
@@ -387,5 +389,7 @@ not checked.
 * The 22 pad pins that face the board have their load held to the range of their delay tables, and their slew is
   not judged.
 * The timing models can be tighter than the chip, and the three parasitics files are the same (Hand-off views).
-* The workload power runs build their simulation outside the project's simulator setup, and a build of the routed
-  netlist with its fill cells takes about 15 minutes (run record power-2).
+* The clock gate enables of the power rules in the Watton-SF specification (Power and clock gating) change nothing
+  at the pins, so no simulation checks them, and their mutants are settled only by the sign-off command's proofs.
+* The SRAM macros' power comes from their Liberty model alone, so the macro figures of the power table are
+  estimates.
