@@ -159,3 +159,13 @@ cause, fix and figures.
      -
      - partial 56.6%, idle 14.8% of 15.80 mW
      - power-5
+   * - signoff-5
+     - a9b66df, 6ab8758 (bench)
+     - whole sign-off run, SIGNOFF PASS, outline goal in
+     - +0.825
+     - 0.00
+     - +0.074 fast
+     - 0
+     - pass
+     - 850,357 um2, 39.8%
+     - signoff-5

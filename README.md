@@ -6,43 +6,63 @@ stubs of every crossing off chip, keeps a 128-bit record of every crossing for t
 four SRAMs, and reads out triggered crossings through a 64-event derandomizer in two more. The core runs at
 120 MHz, and the padded die of 86 pads is signed off flat as one level, `watton_sf`.
 
-![Routed design](doc/layout.png)
+![Floorplan](doc/floorplan.png)
 
-*The routed design, drawn by `make picture` from the final DEF: ring banks along the north edge, derandomizer
-banks below their eastern half, signal wiring on Metal2 to Metal5 over the logic, the pad ring with its bond pads.*
+*The floorplan of the final layout, drawn by `make floorplan-picture` from the final DEF: the four ring banks along
+the north edge and the two derandomizer banks below them, the core cells coloured by unit, and the pad ring, with
+the data flow from the hit link on the west and south sides to the stub and readout pads on the east side. The
+routed layout is in `doc/layout.png` (`make picture`).*
 
 ## Status
 
-RTL freeze is declared: the RTL in `rtl/` as of commit 9442ead changes from here on only as an ECO, with the frozen
-scripts left as they are. The layout goes to a GDS with seal ring and fill by `make finish`, and `make signoff`
-rebuilds everything from the sources and runs the own checks and the whole sign-off run. The last whole run ends
-**SIGNOFF PASS** (signoff-3), with the kit's extra DRC rules left out as at a release, but two targets that the
-command does not measure miss: the idle and partial-load power ratios. Open items stand in `signoff/pending`. Every
-figure below names the run that made it; the run records are in [runs/](runs/README.rst).
+The last whole sign-off run, signoff-5, ends **SIGNOFF PASS** (29 checks, the pad-limited outline among its goals)
+on the final GDS with seal ring and fill of the layout of commit a9b66df. The kit's extra DRC rules are left out
+of it, as at a release, and run on their own on the same GDS (`make drc-extra`, run record drc-extra-1). One target
+that the command does not measure misses: partial-load power is 56.6% of full load against 50%, after three
+attempts, and stands in `signoff/pending` with its cause. The design is therefore not signed off, and release 1.0
+has not been made: no `make signoff` run from a clean checkout exists yet. Every figure below names the run and
+commit that made it; the run records are in [runs/](runs/README.rst).
+
+The RTL was frozen at commit 9442ead. Since then it has changed only for power, each change in its own commit
+that names the power record it answers (power-2 to power-5): the link receiver gated by slot, the region logic
+reading the phase only while its unit gate is open, gates of their own for the two SRAM rows, and the readout
+stage loading only where a line changes.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | 0 | +0.599 ns (func and bist), +6.695 ns (shift) | signoff-3 | cb6bd56 |
-| Hold, every mode and corner | 0 | +0.065 ns (func and shift, fast corner) | signoff-3 | cb6bd56 |
-| Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | bench `full_load` | fe8deef |
-| Hit-to-stub latency | at most 24 clocks, identical every crossing | 15.3 clocks at most, identical in every run | bench, all runs | fe8deef |
-| Flops behind clock gates | at least 90% | 97.4% (6,507 of 6,680), routed database | `make clock-check` | cb6bd56 |
-| `clk` insertion delay from the pad | at most 3.5 ns | 2.734 ns, slow corner, routed and extracted | `make clock-check` | cb6bd56 |
-| Idle power | at most 15% of full load | **15.3%** (2.83 of 18.48 mW), routed netlist, extracted | power-2 | cb6bd56 |
-| Partial-load power | at most 50% of full load | **62.0%** (11.45 mW) | power-2 | cb6bd56 |
-| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | bench | fe8deef |
-| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.47% (5.62 mV on VSS), maps in `doc/ir_map_*.png` | signoff-3 | cb6bd56 |
-| BIST on all six macros, final netlist | all pass | 6 of 6 pass, both BIST runs of the bench | `make bist-final` | cb6bd56 |
-| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 chains of 371 or 372 flops | `make scan-shift` | cb6bd56 |
-| Four-state reset check, final netlist | no control output unknown | 22 of 22 outputs known | `make reset-check` | cb6bd56 |
-| DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed; extra DRC rules not run | signoff-3 | cb6bd56 |
-| Size | about 32,000 cells | 37,734 cells | synthesis | 9442ead |
+| Setup, every mode, slow corner, 5% OCV | 0 | +0.825 ns (func and bist), +6.341 ns (shift) | signoff-5 | a9b66df |
+| Hold, every mode and corner | 0 | +0.074 ns (func and shift, fast corner) | signoff-5 | a9b66df |
+| Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | signoff-5 bench | 6ab8758 |
+| Hit-to-stub latency | at most 24 clocks, identical every crossing | 16.8 clocks at most, identical in every run | signoff-5 bench | 6ab8758 |
+| Flops behind clock gates | at least 90% | 97.9%, routed database | `make clock-check` | a9b66df |
+| `clk` insertion delay from the pad | at most 3.5 ns | 2.900 ns, slow corner, routed and extracted | `make clock-check` | a9b66df |
+| Idle power | at most 15% of full load | 14.8% (2.34 of 15.80 mW), routed netlist, extracted | power-5 | a9b66df |
+| Partial-load power | at most 50% of full load | **56.6%** (8.94 of 15.80 mW) | power-5 | a9b66df |
+| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | signoff-5 bench | 6ab8758 |
+| Static IR drop per core rail | 2% at 1.25 times full load | 0.54% (VSS, 5.19 mV at 16.2 mW, times 1.25), maps in `doc/ir_map_*.png` | signoff-5 | a9b66df |
+| BIST on all six macros, final netlist | all pass | 6 of 6 pass, both BIST runs of the bench | `make bist-final` | a9b66df |
+| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 | `make scan-shift` | a9b66df |
+| Four-state reset check, final netlist | no control output unknown | 22 of 22 outputs known | `make reset-check` | a9b66df |
+| DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | signoff-5 | a9b66df |
+| Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | signoff-5 | a9b66df |
+| Size | about 32,000 cells | 38,242 logic cells | signoff-5 | a9b66df |
+
+The hand-off items are the GDS and the views of `make views`, the pinout table `doc/pinout.rst` (`make pinout`),
+the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR maps and the integration notes
+`doc/integration.rst`. The integration notes list every known limit in plain words. The main ones:
+
+- Partial-load power, as above (run records power-3 to power-5).
+- The mutant bars pass (28 of 30 and 16 of 20 in signoff-5), but four control mutants are set aside only by the
+  command's proofs. Their changes, like the power-only survivors, reach no pin, and the bench sees only the pins,
+  so the specification states the enable rules they break (Power and clock gating) and no simulation checks them.
+- The drop analysis feeds each core rail at its single pin in the DEF, on the west pads, so its figures are
+  pessimistic. The LEF view has a pin on every supply bond pad.
+- The kit's extra DRC rules are not part of the whole run (drc-extra-1 gives their state).
 
 The pad-limited outline is 2,480 um square: 23 pads of 80 um at minimum pitch on the west, south and east sides
 between 180 um corner cells, with 70 um bond pads and a 70 um seal-ring margin. The supply pads of those three
-sides abut signal pads, and the kit's main DRC rules pass there (signoff-2; the extra rules were not run on
-this layout), so they need no I/O filler. The north side
-holds 17 pads, and its supply pads are spread with gaps in whole 10 um of filler.
+sides abut signal pads, and the kit's main DRC rules pass there, so they need no I/O filler. The north side holds
+17 pads, and its supply pads are spread with gaps in whole 10 um of filler.
 
 ## Building and testing
 
@@ -73,12 +93,16 @@ input and must fail there.
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
 | `make signoff` | everything above from the sources, then the whole sign-off run and the IR maps |
 | `make picture` | `doc/layout.png` |
+| `make floorplan-picture` | `doc/floorplan.png`, the floorplan by unit |
+| `make pinout` | `doc/pinout.rst`, the pad table of the final layout, checked against the interface |
+| `make power-doc` | `doc/power_table.rst`, the hand-off power table of a routed power run |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, outside the whole run |
 
 The self-tests of the own checks are the targets of the same name with `-selftest`.
 
 The machine needs the sign-off command `signoff`, which is the project's sign-off and is not part of this
-repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, KLayout, Verilator and the IHP SG13G2 kit in
-`$PDK_ROOT`. The synthesis, layout, simulation and equivalence tools, their versions and which of them runs each
+repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, KLayout, Verilator, ImageMagick (`magick`, for the
+floorplan picture) and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis, layout, simulation and equivalence tools, their versions and which of them runs each
 step are in [tools/README.rst](tools/README.rst). `build/` is a link to a cache folder and is never committed.
 Stages depend on the content of their inputs, through stamps in `build/stamps`.
 
@@ -91,7 +115,7 @@ Stages depend on the content of their inputs, through stamps in `build/stamps`.
 | `constraints/` | `func.sdc`, `shift.sdc` and `bist.sdc` |
 | `flow/` | flow settings and the floorplan, pad-ring, macro, grid, scan, clock-tree, hold, routing and view scripts |
 | `signoff/` | the level's sign-off configuration, the specification's locked limits and the open items |
-| `doc/` | specification, interface, design review, integration notes, the layout picture and the IR maps |
+| `doc/` | specification, interface, design review, integration notes, pinout and power tables, the floorplan and layout pictures and the IR maps |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | inputs that the project's checks are tested on |
