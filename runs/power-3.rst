@@ -1,5 +1,5 @@
 power-3: the clock structure and the link receiver, judged on the placed design
-==========================================================================
+===============================================================================
 
 The changes that follow power-2 were judged on the design after the clock tree is built (``4_cts``), with
 placement parasitics, the typical corner and the activity of the three workloads of the testbench simulated on

@@ -1,5 +1,5 @@
 power-4: workload power on the routed netlist of the banked clock structure
-==========================================================================
+===========================================================================
 
 The layout of commit c2c37e3 (the clock structure of power-3 step B, with the stub output change reverted) was
 taken through routing, the hold ECO, fill and the GDS, and the three workloads were simulated on its routed

@@ -1,5 +1,5 @@
 signoff-4: whole run on the banked clock structure, stopped at crossings
-=======================================================================
+========================================================================
 
 The whole run ``signoff run signoff/watton_sf.toml -j 8 --out build/signoff/whole-4 --record`` (signoff 1.6d) was
 started on the final GDS and DEF of commit c2c37e3. Its lock, design, size, structure (6 of 6), equiv (6 of 6)

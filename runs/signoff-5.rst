@@ -1,5 +1,5 @@
 signoff-5: whole run on the final layout with the outline goal, SIGNOFF PASS
-===========================================================================
+============================================================================
 
 The fifth whole run was made on the final GDS and DEF of the layout of commit a9b66df (RTL and flow), with the
 testbench of commit 6ab8758 and the configuration of commit 6644550, whose limits now hold the pad-limited outline
