@@ -137,13 +137,20 @@ include flow/pinout.mk
 
 SIGNOFF_RUN ?= build/signoff/whole
 
-own-checks: final
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory reset-check NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory bist-final clock-check power-routed views views-check
+# Every own check runs, and the list of those that failed ends the output. A missed power ratio fails
+# power-routed, and must not keep the other checks or the sign-off run from running.
+OWN_CHECKS = "scan-shift NETLIST=$(FINAL_NETLIST)" "reset-check NETLIST=$(FINAL_NETLIST)" bist-final clock-check \
+  power-routed views views-check
 
-signoff: own-checks
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=$$?; \
+own-checks: final
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
+
+signoff: final
+	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=1; \
 	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; exit $$status
 
 # The kit's extra DRC rules are left out of the whole run, as at a release over 10,000 cells. They run here on
