@@ -33,7 +33,7 @@ stage loading only where a line changes.
 | Setup, every mode, slow corner, 5% OCV | 0 | +0.825 ns (func and bist), +6.341 ns (shift) | signoff-5 | a9b66df |
 | Hold, every mode and corner | 0 | +0.074 ns (func and shift, fast corner) | signoff-5 | a9b66df |
 | Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | signoff-5 bench | 6ab8758 |
-| Hit-to-stub latency | at most 24 clocks, identical every crossing | 16.8 clocks at most, identical in every run | signoff-5 bench | 6ab8758 |
+| Hit-to-stub latency | at most 24 clocks, identical every crossing | 14.1 to 16.8 clocks over the runs, identical every crossing within a run | signoff-5 bench | 6ab8758 |
 | Flops behind clock gates | at least 90% | 97.9%, routed database | `make clock-check` | a9b66df |
 | `clk` insertion delay from the pad | at most 3.5 ns | 2.900 ns, slow corner, routed and extracted | `make clock-check` | a9b66df |
 | Idle power | at most 15% of full load | 14.8% (2.34 of 15.80 mW), routed netlist, extracted | power-5 | a9b66df |
