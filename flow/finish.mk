@@ -170,6 +170,10 @@ $(FINISH_DIR)/5_route_%.txt: $(FINISH_DIR)/5_route.def flow/stage_report.tcl
 	  $$(grep -c 'violation type' $(FINISH_REPORTS)/5_route_drc.rpt || true) >> $@.new
 	mv $@.new $@
 
+# The extracted parasitics of a corner come with its stage report.
+$(FINISH_DIR)/5_route_%.spef: $(FINISH_DIR)/5_route_%.txt
+	test -f $@
+
 FINISH_STAGES = 4_cts 5_1_grt 5_route
 
 $(FINISH_DIR)/summary.txt: $(foreach stage,$(FINISH_STAGES),$(FINISH_DIR)/$(stage)_slow.txt $(FINISH_DIR)/$(stage)_fast.txt) \
