@@ -19,8 +19,9 @@ The last whole sign-off run, signoff-5, ends **SIGNOFF PASS** (29 checks, the pa
 on the final GDS with seal ring and fill of the layout of commit a9b66df. The kit's extra DRC rules are left out
 of it, as at a release, and run on their own on the same GDS (`make drc-extra`, run record drc-extra-1). One target
 that the command does not measure misses: partial-load power is 56.6% of full load against 50%, after three
-attempts, and stands in `signoff/pending` with its cause. The design is therefore not signed off, and release 1.0
-has not been made: no `make signoff` run from a clean checkout exists yet. Every figure below names the run and
+attempts, and stands in `signoff/pending` with its cause. The design is therefore not signed off. Release 1.0 is commit 2d27881
+(tag `v1.0`): `make signoff` from a clean checkout of it gave SIGNOFF PASS and every own check but that ratio
+(run record release-1.0). Every figure below names the run and
 commit that made it; the run records are in [runs/](runs/README.rst).
 
 The RTL was frozen at commit 9442ead. Since then it has changed only for power, each change in its own commit
