@@ -25,6 +25,15 @@ define simulate_netlist
 poppy sim -nospecify -f $(1) --top $(2) --threads 4 --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# an RTL testbench with plusargs, one thread, its exit status passed on:
+# $(call simulate_rtl,FILELIST,TOP,LOG,PLUSARGS)
+define simulate_rtl
+timeout 900 poppy sim -nospecify -f $(1) --top $(2) --threads 1 --build-threads 1 --seed 1 $(4) > $(3) 2>&1
+endef
+
+# the line by which the simulator reports an error or a failed assertion, with the scope on the next line
+SIMULATOR_ERROR := ^ERROR:
+
 # the power model of a bench, a C++ harness around the netlist, as FOLDER/Vbench:
 # $(call verilate_power,TOP,RESET,SOURCES,HARNESS,FOLDER,JOBS)
 # Gate optimization stays off, because with it the trace of the design stopped Verilator with an internal
