@@ -26,6 +26,7 @@ help:
 	@echo "make floorplan-picture doc/floorplan.png, the floorplan by unit from the final DEF"
 	@echo "make power-doc    doc/power_table.rst, the hand-off power table of a routed power run"
 	@echo "make drc-extra    the kit's extra DRC rules on the final GDS, outside the whole run"
+	@echo "make enable-rules the bench runs on the RTL with the clock-gate and register enable rules asserted"
 
 FORCE:
 
@@ -41,6 +42,7 @@ endef
 include tools/tools.mk
 include flow/synth.mk
 include flow/place.mk
+include flow/enable_rules.mk
 
 build:
 	mkdir -p build
@@ -114,7 +116,7 @@ include flow/power.mk
 # every landing
 .PHONY: ci
 
-CI_STEPS := function synth place check-placed check-placed-selftest early check-floorplan check-floorplan-selftest \
+CI_STEPS := function enable-rules enable-rules-selftest synth place check-placed check-placed-selftest early check-floorplan check-floorplan-selftest \
   equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check reset-check-placed reset-check-selftest
 
 # make stops at the first step that fails, so reaching the end means that every step passed

@@ -390,6 +390,9 @@ not checked.
   not judged.
 * The timing models can be tighter than the chip, and the three parasitics files are the same (Hand-off views).
 * The clock gate enables of the power rules in the Watton-SF specification (Power and clock gating) change nothing
-  at the pins, so no simulation checks them, and their mutants are settled only by the sign-off command's proofs.
+  at the pins, so the sign-off command settles their mutants only by its proofs. The project's own check binds
+  those rules into the RTL as assertions and runs every bench run with them (``make enable-rules``). It does not
+  check the per-crossing table's conditions as a whole or the map regions of S3, and a register enable without a
+  signal of its own is seen only when the register's value changes.
 * The SRAM macros' power comes from their Liberty model alone, so the macro figures of the power table are
   estimates.

@@ -456,8 +456,9 @@ The units' own gates and register enables follow these rules:
   or while the BIST select register is 1, and holds the event's record until the next read.
 - The BIST unit's clock is stopped while no test runs, apart from single clocks that arm or start a run. With the
   BIST select register at 0, ``u_gate_bist`` opens only at the phase 2 clock at which a run starts, in the clock
-  after a run ends, and while ``bist_start`` is 0 and the unit has not been armed since ``rst_n`` or the last run.
-  With ``bist_start`` held at 1 after a run, or at 0 after arming, it stays shut.
+  after a run ends, and for the clock that arms the unit, which is the first clock with ``bist_start`` at 0 after
+  ``rst_n`` or after the start of the last run. With ``bist_start`` held at 1 after a run, or at 0 after arming, it
+  stays shut.
 - A region of the S4 registers loads only when the seed map has a bit in it or had one in the crossing before. A
   region of the S5 found and bend registers loads only at phase 1, and only when its S4 region holds a seed or it
   still holds a found bit.

@@ -53,9 +53,12 @@ the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR ma
 `doc/integration.rst`. The integration notes list every known limit in plain words. The main ones:
 
 - Partial-load power, as above (run records power-3 to power-5).
-- The mutant bars pass (28 of 30 and 16 of 20 in signoff-5), but four control mutants are set aside only by the
-  command's proofs. Their changes, like the power-only survivors, reach no pin, and the bench sees only the pins,
-  so the specification states the enable rules they break (Power and clock gating) and no simulation checks them.
+- The mutant bars pass (28 of 30 and 16 of 20 in signoff-5 and in the function run of mutants-2), but four control
+  mutants are set aside only by the command's proofs. Their changes, like the four power-only survivors, reach no
+  pin, and the sign-off bench reads only pins, so the command's bar rests on those proofs finishing. The project's
+  own check `make enable-rules` (in CI) binds the specification's enable rules (Power and clock gating) into the
+  RTL and catches seven of these mutants in simulation. Survivor 91 is not caught, because its extra loads write
+  zeros over zeros and its enable has no signal of its own (run record mutants-2).
 - The drop analysis feeds each core rail at its single pin in the DEF, on the west pads, so its figures are
   pessimistic. The LEF view has a pin on every supply bond pad.
 - The kit's extra DRC rules are not part of the whole run (drc-extra-1 gives their state).
@@ -68,7 +71,8 @@ sides abut signal pads, and the kit's main DRC rules pass there, so they need no
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the design and bench checks of the sign-off command
-with coverage (since RTL freeze) and mutants, synthesis with the cell count and the gated-flop share, the flow
+with coverage (since RTL freeze) and mutants, every bench run on the RTL with the specification's clock-gate
+and register enable rules asserted, synthesis with the cell count and the gated-flop share, the flow
 through detailed placement, the placed-design and floorplan checks, the sign-off command's early check of the
 constraints on the placed DEF, the proofs that the synthesized netlist equals the RTL and the placed netlist the
 synthesized one, the scan shift and the four-state reset check. Each check of the project's own runs once on a bad
@@ -98,6 +102,7 @@ input and must fail there.
 | `make pinout` | `doc/pinout.rst`, the pad table of the final layout, checked against the interface |
 | `make power-doc` | `doc/power_table.rst`, the hand-off power table of a routed power run |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, outside the whole run |
+| `make enable-rules` | every bench run on the RTL with the clock-gate and register enable rules of the specification asserted |
 
 The self-tests of the own checks are the targets of the same name with `-selftest`.
 
