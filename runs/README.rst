@@ -169,3 +169,23 @@ cause, fix and figures.
      - pass
      - 850,357 um2, 39.8%
      - signoff-5
+   * - release-1.0
+     - 2d27881
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, partial-load ratio open
+     - +0.825
+     - 0.00
+     - +0.074 fast
+     - 0
+     - pass
+     - 850,357 um2, 39.8%
+     - release-1.0
+   * - mutants-2
+     - 7c8e45a (function run), 0cda229 (enable rules)
+     - function checks, enable rules asserted on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-2
