@@ -21,8 +21,9 @@ of it, as at a release, and run on their own on the same GDS (`make drc-extra`, 
 that the command does not measure misses: partial-load power is 56.6% of full load against 50%, after three
 attempts, and stands in `signoff/pending` with its cause. The design is therefore not signed off. Release 1.0 is commit 2d27881
 (tag `v1.0`): `make signoff` from a clean checkout of it gave SIGNOFF PASS and every own check but that ratio
-(run record release-1.0). Every figure below names the run and
-commit that made it; the run records are in [runs/](runs/README.rst).
+(run record release-1.0). That run rebuilt every level from the sources and gave each figure of the table below
+again. The table names the run and commit in which each figure was first recorded, and the run records are in
+[runs/](runs/README.rst).
 
 The RTL was frozen at commit 9442ead. Since then it has changed only for power, each change in its own commit
 that names the power record it answers (power-2 to power-5): the link receiver gated by slot, the region logic
