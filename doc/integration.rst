@@ -369,8 +369,8 @@ not checked.
   receiver's read side and the phase counter, and above that floor partial load takes 49% of full load's power.
   The target is listed open with the sign-off configuration. Idle power meets its limit (14.8% against 15%).
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the
-  final GDS (``make drc-extra``, run record drc-extra-1). The 926 markers where a bond pad meets its pad cell are
-  noted and not counted.
+  final GDS (``make drc-extra``, run record drc-extra-1). On the release GDS they passed in 4 h 46 min. The 926
+  markers where a bond pad meets its pad cell are noted and not counted.
 * DRC and LVS treat the SRAM macros, pad cells, corner and filler cells and bond pads as black boxes.
 * The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, the ``VDD``
   and ``VSS`` pads on the west side, so its figures are higher than with all ten core supply pads bonded. It
@@ -384,6 +384,8 @@ not checked.
 * No test patterns and no fault coverage exist for the scan chains. Scan is checked by shifting a pattern through
   every chain in simulation of the final netlist, and the chain order is not among the hand-off views.
 * The antenna check skips the inputs of the bond pads and of the output pad cells, whose LEF gives no gate area.
+  The kit's own antenna deck, which traces the nets in the GDS, found no marker on the release GDS (run record
+  drc-extra-1).
   The router's checker skips some enclosure rules of the LEF, and holds nets with a non-default rule to the LEF's
   spacing rather than to that rule's.
 * The 22 pad pins that face the board have their load held to the range of their delay tables, and their slew is

@@ -189,3 +189,13 @@ cause, fix and figures.
      -
      -
      - mutants-2
+   * - drc-extra-1
+     - 7c8e45a (layout of 2d27881)
+     - the kit's extra DRC rules on the release GDS, passed
+     -
+     -
+     -
+     -
+     - pass, 4 h 46 min
+     -
+     - drc-extra-1

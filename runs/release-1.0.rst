@@ -14,4 +14,5 @@ the own checks about 15 min, the whole sign-off run 44 min, the IR maps under a 
 No difference from the README's figures was found. ``signoff run --release`` was not run, since an item is open.
 The kit's extra DRC rules (``make drc-extra``) ran apart on the final GDS for about 4 h 45 min and were stopped
 with parts 0, 3 and 4 unfinished; the parts that ended (main rules, wells, density, extra 1, 2 and 5) showed no
-counted marker. They count as not run.
+counted marker. They count as not run here. A later run on a GDS of the same content finished every part and
+passed (drc-extra-1).

@@ -62,7 +62,8 @@ the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR ma
   zeros over zeros and its enable has no signal of its own (run record mutants-2).
 - The drop analysis feeds each core rail at its single pin in the DEF, on the west pads, so its figures are
   pessimistic. The LEF view has a pin on every supply bond pad.
-- The kit's extra DRC rules are not part of the whole run (drc-extra-1 gives their state).
+- The kit's extra DRC rules are not part of the whole run. Run apart on the release GDS, they passed with no
+  counted marker in 4 h 46 min (run record drc-extra-1).
 
 The pad-limited outline is 2,480 um square: 23 pads of 80 um at minimum pitch on the west, south and east sides
 between 180 um corner cells, with 70 um bond pads and a 70 um seal-ring margin. The supply pads of those three
