@@ -38,7 +38,7 @@ POWER_RESET := $(call design_key,d["reset"]["port"])
 POWER_PERIOD_NS := $(call design_key,d["clocks"][0]["period_ns"])
 POWER_BENCH := $(filter %/$(POWER_BENCH_TOP).sv,$(POWER_BENCH_FILES))
 
-.PHONY: power power-placed power-table power-doc power-selftest power-table-selftest
+.PHONY: power power-placed power-table power-doc power-selftest power-table-selftest power-account-record
 
 power-placed: power
 
@@ -110,16 +110,26 @@ power_inputs = POWER_WORKLOAD=$(1) POWER_DEF=$(abspath $(POWER_DEF)) POWER_LEFS=
   POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) POWER_RC=$(POWER_RC) POWER_SAIF=$(abspath $(2)) \
   POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_OUT=$(abspath $(3))
 
-$(POWER_DIR)/%/result.tsv: $(POWER_DIR)/%/window.saif $(POWER_DEF) $(POWER_SPEF) $(FLOW_SDC) scripts/power/power.tcl
+POWER_SCRIPTS := scripts/power/power.tcl scripts/power/breakdown.tcl scripts/power/account.tcl
+
+$(POWER_DIR)/%/result.tsv: $(POWER_DIR)/%/window.saif $(POWER_DEF) $(POWER_SPEF) $(FLOW_SDC) $(POWER_SCRIPTS)
 	$(call power_inputs,$*,$<,$(@D)) openroad -exit -no_init -threads 1 scripts/power/power.tcl \
 	  > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
 	grep '^power ' $(@D)/power.log
 
 power_check = python3 scripts/power/table.py --idle-max $(POWER_IDLE_MAX_PCT) --partial-max $(POWER_PARTIAL_MAX_PCT)
 
-power-table: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/result.tsv) scripts/power/table.py
+power-table: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/result.tsv) scripts/power/table.py \
+  scripts/power/account.py
+	python3 scripts/power/account.py $(POWER_DIR) -o $(POWER_DIR)/account
 	$(power_check) --clocks $(POWER_DIR)/clocks.tsv --breakdown $(POWER_DIR)/breakdown.tsv -o $(POWER_DIR)/power.tsv \
 	  $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload))
+
+# the account of a routed run that is already there, copied into its run record's folder, e.g.
+#   make power-account-record POWER_DOC_RUN=power-6
+power-account-record:
+	@test -n "$(POWER_DOC_RUN)" || { echo "power-account-record: POWER_DOC_RUN names the run record" >&2; exit 1; }
+	python3 scripts/power/account.py $(POWER_DOC_DIR) -o runs/$(POWER_DOC_RUN)
 
 # hand-off table of a routed run that is already there, e.g.
 #   make power-doc POWER_DOC_RUN=power-2 POWER_DOC_COMMIT=cb6bd56

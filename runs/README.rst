@@ -199,3 +199,13 @@ cause, fix and figures.
      - pass, 4 h 46 min
      -
      - drc-extra-1
+   * - power-6
+     - 2d27881 (layout), account scripts of this record's commit
+     - routed netlist, three workloads, power by unit, register and repair buffer
+     -
+     -
+     -
+     -
+     -
+     - partial 56.6%, idle 14.8% of 15.80 mW
+     - power-6

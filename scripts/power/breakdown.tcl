@@ -160,6 +160,8 @@ foreach inst $standard {
     set kind other_logic
   }
   dict set power $kind [expr {[dict get $power $kind] + $inst_power}]
+  set ::kind_of($name) $kind
+  set ::power_of($name) $inst_power
 }
 
 close $cells

@@ -213,6 +213,9 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $clocks
 
+# power by unit, each register's clock edges, each repair and hold buffer
+source [file join [file dirname [info script]] account.tcl]
+
 if {$mismatched > 0} {
   fail "$mismatched register clock pins of $workload differ in activity from the simulation, see $out/clock_pins_mismatched.txt"
 }
