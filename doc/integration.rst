@@ -368,6 +368,10 @@ not checked.
   workload carries a floor of 14.8% of full load in the tree above the clock gates, the output stages, the link
   receiver's read side and the phase counter, and above that floor partial load takes 49% of full load's power.
   The target is listed open with the sign-off configuration. Idle power meets its limit (14.8% against 15%).
+* In idle the pads take 37.2 mW, more than at full load (31.6 mW; power table of run power-5). An empty crossing
+  sends the empty stub word 36'hFF0FF0FF0, one half at each ``out_clk`` edge, and its two halves differ on 12 of
+  the 18 ``stub_data`` lines, so those lines change at every edge. The idle state is what the module's cooling is
+  sized for. The empty stub code is part of the function (Watton-SF specification) and stays as it is.
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the
   final GDS (``make drc-extra``, run record drc-extra-1). On the release GDS they passed in 4 h 46 min. The 926
   markers where a bond pad meets its pad cell are noted and not counted.
