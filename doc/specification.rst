@@ -150,16 +150,16 @@ Link receiver
 -------------
 
 Write side (``hit_clk``). The first half of a word (41 bits with its command bit) is captured on the falling
-``hit_clk`` edge into a staging register. Its command bit, bit 0 of each of its five slots and a flag for a half
-without a hit load at every falling edge, and the upper seven bits of each slot only for a half with a hit. An
-empty half is read back as 0x7f in those bits. On the rising edge that ends the word, the staging register and
-the second half straight from the pads are written into the FIFO entry at the write pointer, and the pointer
-advances. An empty word writes only its empty flag, valid flag and command bits. A word with a hit also writes
-one empty flag and bit 0 for every slot, and the upper seven bits of the slots that hold a hit. The read side
-restores 0x7f in the upper bits of every empty slot, and 255 in every slot of an empty word, so a word reaches S1
-as it was sent, except that the slots of an empty word all read 255. The first 17 words after the write side
-leaves reset are written with the valid flag at 0. The write side never refuses a word. The write pointer is a
-4-bit Gray count over the 8 entries.
+``hit_clk`` edge into a staging register. Its command bit and bit 0 of each of its five slots load at every falling
+edge, an empty flag for each slot with every half that has a hit and with the first half after one, and the upper
+seven bits of a slot only for a slot with a hit. An empty slot is read back as 0x7f in those bits. On the rising
+edge that ends the word, the staging register and the second half straight from the pads are written into the FIFO
+entry at the write pointer, and the pointer advances. An empty word writes only its empty flag, valid flag and
+command bits. A word with a hit also writes one empty flag and bit 0 for every slot, and the upper seven bits of
+the slots that hold a hit. The read side restores 0x7f in the upper bits of every empty slot, and 255 in every slot
+of an empty word, so a word reaches S1 as it was sent, except that the slots of an empty word all read 255. The
+first 17 words after the write side leaves reset are written with the valid flag at 0. The write side never refuses
+a word. The write pointer is a 4-bit Gray count over the 8 entries.
 
 Read side (``clk``). The write pointer crosses through two-flop synchronizers. After ``rst_n`` the read side
 measures for eight crossings the phase in which the synchronized pointer changes. The read is decided at phase
@@ -367,13 +367,13 @@ is one with at least one centroid below 254. The enables are those with ``test_m
      - the clock of a configuration transfer. Always while the synchronized ``ring_rst_n`` level is low
 
 Below the root gates the maps and the coincidence registers are gated by region of 16 positions, the ranks by
-region and the stubs by stub, the occupancy map of the latency ring by group of 32 slots, and the centroid and
-stub fields of the record by slot, on the data they hold. Each FIFO entry is gated by its own write and each of
-its slots by its hit, and each macro and its read capture register have gates of their own. Only the phase
-counter, the link receiver's pointers, read control and status, the command, empty flag and low bits of the hit
-link staging register, the discard counter, the output stages and the ``out_clk`` divider, the configuration
-transfer control, the synchronizers and the ring shift register run ungated. The share of flops behind a clock
-gate and the three workload powers are recorded with the runs.
+region and the stubs by stub, the occupancy map of the latency ring by group of 32 slots, and the centroid and stub
+fields of the record by slot, on the data they hold. Each FIFO entry is gated by its own write and each of its
+slots by its hit, as are the slots of the staging register, and each macro and its read capture register have gates
+of their own. Only the phase counter, the link receiver's pointers, read control and status, the command and low
+bits of the hit link staging register, the discard counter, the output stages and the ``out_clk`` divider, the
+configuration transfer control, the synchronizers and the ring shift register run ungated. The share of flops
+behind a clock gate and the three workload powers are recorded with the runs.
 
 Each enable has exactly one gate. The gates that the root or a root gate drives stand in a bank beside their
 driver near the core centre, and each drives its own branch of the tree out to its registers. An open root gate
@@ -466,8 +466,8 @@ The units' own gates and register enables follow these rules:
   and a stub field only for a found stub. The hit flags restore the empty slots.
 - A FIFO entry's data flops are clocked only for a valid non-empty word, and the upper seven bits of a slot only
   for a slot that holds a hit. An empty or discarded word loads only the entry's flags and command. In the same
-  way the staging register loads the upper bits of a half only when the half holds a hit, and S1 those of a slot
-  only for a slot with a hit.
+  way the staging register loads the upper bits of a slot only when the slot holds a hit, and its slot flags only
+  for a half with a hit and the half after it, and S1 loads the upper bits of a slot only for a slot with a hit.
 - The derandomizer write stage takes a trigger's lagging ID and its error and dropped flags only at phase 2 of the
   slot after the trigger was accepted.
 

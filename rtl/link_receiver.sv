@@ -28,8 +28,10 @@ module link_receiver (
   // write side
   logic        stage_clk;
   logic        stage_cmd_q;
-  logic        stage_empty_q;
   logic [4:0]  stage_low_q;
+  logic [4:0]  stage_slot_empty_q;
+  logic [4:0]  stage_slot_clk;
+  logic [4:0]  half_empty;
   logic [34:0] stage_high_q;
   logic [39:0] stage_data;
   logic [3:0]  write_pointer_q;
@@ -107,16 +109,17 @@ module link_receiver (
   endfunction
 
   // first half on the falling edge
-  // The command, the empty flag and bit 0 of each slot load at every falling edge. The upper seven bits of
-  // the five slots load only for a half that holds a hit, because an empty half restores them as all ones.
+  // The command and bit 0 of each slot load at every falling edge. The stage gate opens for a half with a
+  // hit, and also for the first half without one, so that the slot flags never keep a hit that has gone.
+  // The upper seven bits of a slot load only for a slot with a hit.
+  assign half_empty = half_slots_empty(hit_data);
+
   always_ff @(negedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       stage_cmd_q <= 1'b0;
-      stage_empty_q <= 1'b1;
       stage_low_q <= '1;
     end else begin
       stage_cmd_q <= hit_cmd;
-      stage_empty_q <= &half_slots_empty(hit_data);
       for (int slot = 0; slot < 5; slot++) begin
         stage_low_q[slot] <= hit_data[8*slot];
       end
@@ -125,16 +128,31 @@ module link_receiver (
 
   clock_gate_fall u_stage_gate (
     .clk_in      (link_clk),
-    .enable      (!(&half_slots_empty(hit_data))),
+    .enable      (!(&half_empty) || !(&stage_slot_empty_q)),
     .test_enable (test_mode),
     .clk_out     (stage_clk)
   );
 
   always_ff @(posedge stage_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      stage_high_q <= '1;
+      stage_slot_empty_q <= '1;
     end else begin
-      for (int slot = 0; slot < 5; slot++) begin
+      stage_slot_empty_q <= half_empty;
+    end
+  end
+
+  for (genvar slot = 0; slot < 5; slot++) begin : g_stage_slot
+    clock_gate u_stage_slot_gate (
+      .clk_in      (stage_clk),
+      .enable      (!half_empty[slot]),
+      .test_enable (test_mode),
+      .clk_out     (stage_slot_clk[slot])
+    );
+
+    always_ff @(posedge stage_slot_clk[slot] or negedge link_rst_n) begin
+      if (!link_rst_n) begin
+        stage_high_q[7*slot +: 7] <= '1;
+      end else begin
         stage_high_q[7*slot +: 7] <= hit_data[8*slot+1 +: 7];
       end
     end
@@ -142,14 +160,14 @@ module link_receiver (
 
   always_comb begin
     for (int slot = 0; slot < 5; slot++) begin
-      stage_data[8*slot +: 8] = {stage_empty_q ? 7'h7f : stage_high_q[7*slot +: 7], stage_low_q[slot]};
+      stage_data[8*slot +: 8] = {stage_slot_empty_q[slot] ? 7'h7f : stage_high_q[7*slot +: 7], stage_low_q[slot]};
     end
   end
 
   // word at the end of the crossing
   assign write_data = {stage_data, hit_data};
   assign write_cmd = {stage_cmd_q, hit_cmd};
-  assign write_slot_empty = {half_slots_empty(stage_data), half_slots_empty(hit_data)};
+  assign write_slot_empty = {stage_slot_empty_q, half_empty};
   assign write_empty = &write_slot_empty;
   assign write_valid = (discard_count_q == DISCARD_WORDS);
 

@@ -40,6 +40,8 @@ module link_receiver_rules (
   input logic [9:0]  committed_slot_empty,
   input logic [39:0] hit_data,
   input logic        stage_enable,
+  input logic [4:0]  stage_slot_enable,
+  input logic [4:0]  stage_slot_empty_q,
   input logic [79:0] write_data,
   input logic        write_valid,
   input logic [7:0]  write_select
@@ -65,11 +67,18 @@ module link_receiver_rules (
       else $error("enable rule: S1 loads the upper bits of slot %0d only for a slot with a hit", slot);
   end
 
-  // staging register, upper bits of the first half
-  staging_load : assert property (@(negedge link_clk) disable iff (!link_active)
+  // staging register, flags of a half with a hit and of the half after it
+  stage_gate : assert property (@(negedge link_clk) disable iff (!link_active)
     stage_enable |-> hit_data[7:1] != 7'h7f || hit_data[15:9] != 7'h7f || hit_data[23:17] != 7'h7f
-                     || hit_data[31:25] != 7'h7f || hit_data[39:33] != 7'h7f)
-    else $error("enable rule: the staging register loads the upper bits of a half only when the half holds a hit");
+                     || hit_data[31:25] != 7'h7f || hit_data[39:33] != 7'h7f || stage_slot_empty_q != '1)
+    else $error("enable rule: the staging gate opens only for a half with a hit or to clear the flags of one");
+
+  // staging register, upper bits of each slot of the first half
+  for (genvar slot = 0; slot < 5; slot++) begin : g_stage_slot_rule
+    staging_load : assert property (@(negedge link_clk) disable iff (!link_active)
+      stage_enable && stage_slot_enable[slot] |-> hit_data[8 * slot + 1 +: 7] != 7'h7f)
+      else $error("enable rule: the staging register loads the upper bits of slot %0d only when the slot holds a hit", slot);
+  end
 
   // fifo entries
   for (genvar slot = 0; slot < 10; slot++) begin : g_write_slot
@@ -552,6 +561,10 @@ bind link_receiver link_receiver_rules u_enable_rules (
   .committed_slot_empty (entry_slot_empty[commit_index_q]),
   .hit_data             (hit_data),
   .stage_enable         (u_stage_gate.enable),
+  .stage_slot_empty_q   (stage_slot_empty_q),
+  .stage_slot_enable    ({g_stage_slot[4].u_stage_slot_gate.enable, g_stage_slot[3].u_stage_slot_gate.enable,
+                          g_stage_slot[2].u_stage_slot_gate.enable, g_stage_slot[1].u_stage_slot_gate.enable,
+                          g_stage_slot[0].u_stage_slot_gate.enable}),
   .write_data           (write_data),
   .write_valid          (write_valid),
   .write_select         (write_select)
