@@ -352,7 +352,7 @@ is one with at least one centroid below 254. The enables are those with ``test_m
    * - ``u_gate_coincidence``
      - phase 0 when S3 or S4 holds a non-empty crossing, phase 1 when S4 or S5 does
    * - ``u_gate_stub_selector``
-     - phase 2 when S5 or S6 holds a non-empty crossing, phase 0 when S6 or S7 does
+     - phase 2 when S5 or S6 holds a non-empty crossing, phase 0 when S6 does or S7 holds a stub
    * - ``u_gate_record``
      - phase 2 when S1 holds a non-empty word or the entry or record register holds a crossing with hits, and
        phase 1 when the record register does (stub capture). Phase 2 of every crossing until 512 crossings have
@@ -385,9 +385,10 @@ capture gates of each bank hang below it at the macro. The readout output regist
 value changes.
 
 With no trigger, event, BIST run or configuration transfer in progress, a crossing that follows an empty one and
-carries no command opens gates as the next table gives, at the edges of its own stages. The crossing after a non-empty one opens the same root gates once more to clear what it left, and
-below them only the regions, slots and stubs that still hold a hit. A full crossing, with a hit in every slot,
-differs from a partial one only in the number of regions and slots it opens.
+carries no command opens gates as the next table gives, at the edges of its own stages. The crossing after a
+non-empty one opens the same root gates once more to clear what it left (the stub selector at phase 0 only if S7
+holds a stub), and below them only the regions, slots and stubs that still hold a hit. A full crossing, with a hit
+in every slot, differs from a partial one only in the number of regions and slots it opens.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,6 @@ module stub_selector (
   logic [STUBS-1:0] stub_hit_q;
   logic [7:0]       stub_position_q [STUBS];
   logic [3:0]       stub_bend_q [STUBS];
-  logic             stub_valid_q;
 
   logic [17:0] stub_rise_q;
   logic [17:0] stub_fall_q;
@@ -62,8 +61,10 @@ module stub_selector (
   endfunction
 
   // root gate
+  // S7 is cleared only while it holds a stub, because stubs fill from the first and an S7 without one is
+  // already empty.
   assign gate_enable = (phase == 2'd2 && (match_valid || rank_valid_q))
-                    || (phase == 2'd0 && (rank_valid_q || stub_valid_q));
+                    || (phase == 2'd0 && (rank_valid_q || stub_hit_q[0]));
 
   // The registers below see the phase only while the unit gate is open, so that the phase decode of
   // every region stays still in crossings that do not reach the unit.
@@ -181,14 +182,6 @@ module stub_selector (
         stub_position_q[stub] <= stub_position[stub];
         stub_bend_q[stub] <= stub_bend[stub];
       end
-    end
-  end
-
-  always_ff @(posedge clk_gated or negedge rst_n) begin
-    if (!rst_n) begin
-      stub_valid_q <= 1'b0;
-    end else if (unit_phase == 2'd0) begin
-      stub_valid_q <= rank_valid_q;
     end
   end
 

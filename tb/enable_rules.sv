@@ -235,36 +235,30 @@ module stub_selector_rules (
   input logic [2:0]   found_count_q,
   input logic         rank_valid_q,
   input logic [2:0]   stub_hit_q,
-  input logic [35:0]  stub_fields,
-  input logic         stub_valid_q
+  input logic [35:0]  stub_fields
 );
 
   logic active;
   logic stage6_q;
-  logic stage7_q;
   logic [15:0] found_region;
   logic [15:0] found_region_q;
 
   enable_rules_scope u_scope (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .active(active));
 
-  // non-empty crossings in S6 and S7, and the regions with a found position of the crossing in S6
+  // non-empty crossings in S6, and the regions with a found position of the crossing in S6
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage6_q <= 1'b0;
-      stage7_q <= 1'b0;
       found_region_q <= '0;
-    end else begin
-      if (phase == 2'd2) begin
-        stage6_q <= match_valid;
-        found_region_q <= found_region;
-      end
-      if (phase == 2'd0) stage7_q <= stage6_q;
+    end else if (phase == 2'd2) begin
+      stage6_q <= match_valid;
+      found_region_q <= found_region;
     end
   end
 
   stub_selector_gate : assert property (@(posedge clk) disable iff (!active)
-    gate_enable |-> (phase == 2'd2 && (match_valid || stage6_q)) || (phase == 2'd0 && (stage6_q || stage7_q)))
-    else $error("enable rule: u_gate_stub_selector opens only at phase 2 for S5 or S6 and at phase 0 for S6 or S7 holding a non-empty crossing");
+    gate_enable |-> (phase == 2'd2 && (match_valid || stage6_q)) || (phase == 2'd0 && (stage6_q || stub_hit_q != '0)))
+    else $error("enable rule: u_gate_stub_selector opens only at phase 2 for S5 or S6 holding a non-empty crossing and at phase 0 for S6 holding one or S7 holding a stub");
 
   rank_flags_at_phase_2 : assert property (@(posedge clk) disable iff (!active)
     $changed(found_count_q) || $changed(rank_valid_q) |-> $past(phase == 2'd2))
@@ -289,9 +283,9 @@ module stub_selector_rules (
       else $error("enable rule: S7 stub field %0d loads only at phase 0 for a found stub or one it still holds", stub);
   end
 
-  stub_flag_at_phase_0 : assert property (@(posedge clk) disable iff (!active)
-    $changed(stub_valid_q) |-> $past(phase == 2'd0))
-    else $error("enable rule: the S7 valid flag loads only at phase 0");
+  stub_flags_at_phase_0 : assert property (@(posedge clk) disable iff (!active)
+    $changed(stub_hit_q) |-> $past(phase == 2'd0))
+    else $error("enable rule: the S7 stub flags load only at phase 0");
 
 endmodule
 
@@ -620,8 +614,7 @@ bind stub_selector stub_selector_rules u_enable_rules (
   .rank_valid_q  (rank_valid_q),
   .stub_hit_q    (stub_hit_q),
   .stub_fields   ({stub_position_q[0], stub_bend_q[0], stub_position_q[1], stub_bend_q[1], stub_position_q[2],
-                   stub_bend_q[2]}),
-  .stub_valid_q  (stub_valid_q)
+                   stub_bend_q[2]})
 );
 
 bind latency_ring latency_ring_rules u_enable_rules (
