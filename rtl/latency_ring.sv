@@ -63,6 +63,7 @@ module latency_ring (
   logic             ring_memory_clk;
   logic [8:0]       ring_addr;
   logic [8:0]       write_slot;
+  logic [8:0]       map_slot;
   logic [7:0]       write_mask;
   logic             occupancy_update;
   logic [63:0][7:0] occupancy_q;
@@ -247,11 +248,15 @@ module latency_ring (
   assign ring_capture = (phase == 2'd2) && occupied_q;
   assign ring_men = ring_write || ring_read;
   assign write_slot = ring_slot - 9'd2;
-  assign ring_addr = (phase == 2'd1) ? read_address_q : write_slot;
+
+  // While the map is clear and no record waits, nothing uses the write slot, so it is held at 0 to keep the
+  // macro address and the map decoders still as the slot pointer counts.
+  assign map_slot = (map_clear_q && !record_valid_q) ? 9'd0 : write_slot;
+  assign ring_addr = ring_read ? read_address_q : map_slot;
 
   // occupancy map
   assign occupancy_update = (phase == 2'd2) && (ring_write || !map_clear_q);
-  assign write_mask = 8'd1 << write_slot[2:0];
+  assign write_mask = 8'd1 << map_slot[2:0];
   assign occupancy = occupancy_q;
 
   // The synthesis leaves the map on the record gate with a hold mux, which clocks all 512 flops twice a
@@ -261,7 +266,7 @@ module latency_ring (
 
     clock_gate u_gate (
       .clk_in      (clk_record),
-      .enable      (bist_end || (occupancy_update && write_slot[8:5] == group[3:0])),
+      .enable      (bist_end || (occupancy_update && map_slot[8:5] == group[3:0])),
       .test_enable (test_mode),
       .clk_out     (group_clk)
     );
@@ -272,7 +277,7 @@ module latency_ring (
           occupancy_q[g] <= '0;
         end else if (bist_end) begin
           occupancy_q[g] <= '0;
-        end else if (occupancy_update && write_slot[8:3] == g[5:0]) begin
+        end else if (occupancy_update && map_slot[8:3] == g[5:0]) begin
           occupancy_q[g] <= (occupancy_q[g] & ~write_mask) | (write_mask & {8{ring_write}});
         end
       end
@@ -413,7 +418,7 @@ module latency_ring (
   assign derand_read = (phase == 2'd1) && queued && (!sending_q || last_slot);
   assign derand_capture = (phase == 2'd2) && read_q;
   assign derand_men = derand_write || derand_read;
-  assign derand_addr = (phase == 2'd0) ? write_pointer_q[5:0] : read_pointer_q[5:0];
+  assign derand_addr = derand_write ? write_pointer_q[5:0] : read_pointer_q[5:0];
 
   always_ff @(posedge clk_derandomizer or negedge rst_n) begin
     if (!rst_n) begin
