@@ -54,6 +54,7 @@ module latency_ring (
   logic [35:0]      record_stubs;
   logic [127:0]     record;
   logic             record_has_hit;
+  logic [1:0]       record_phase;
 
   // ring and occupancy map
   logic             ring_write;
@@ -84,6 +85,7 @@ module latency_ring (
   logic             drop_pending_q;
   logic [15:0]      dropped_count_q;
   logic [6:0]       reserve_pointer_q;
+  logic [1:0]       derandomizer_phase;
 
   // derandomizer write
   logic             write_q;
@@ -129,6 +131,12 @@ module latency_ring (
   logic [1:0]       fall_hold_q;
   logic [1:0]       fall_q;
 
+  // unit phase copies
+  // Registers behind the record and derandomizer gates see the phase only while their gate is open, so the
+  // phase decode of their enables stays still in crossings that do not reach them.
+  assign record_phase = record_enable ? phase : 2'd3;
+  assign derandomizer_phase = derandomizer_enable ? phase : 2'd3;
+
   // centroid slots of S1
   // A slot holds a hit below 254. Bits [7:1] of an empty slot are all ones, so only bit 0 is kept.
   always_comb begin
@@ -143,7 +151,7 @@ module latency_ring (
   always_ff @(posedge clk_record or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid_q <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (record_phase == 2'd2) begin
       entry_valid_q <= crossing_hit;
     end
   end
@@ -153,7 +161,7 @@ module latency_ring (
       entry_id_q <= '0;
       entry_hit_q <= '0;
       entry_low_q <= '0;
-    end else if (phase == 2'd2 && crossing_hit) begin
+    end else if (record_phase == 2'd2 && crossing_hit) begin
       entry_id_q <= crossing_id;
       entry_hit_q <= slot_hit;
       for (int i = 0; i < 10; i++) begin
@@ -166,7 +174,7 @@ module latency_ring (
     always_ff @(posedge clk_record or negedge rst_n) begin
       if (!rst_n) begin
         entry_high_q[i] <= '0;
-      end else if (phase == 2'd2 && crossing_hit && slot_hit[i]) begin
+      end else if (record_phase == 2'd2 && crossing_hit && slot_hit[i]) begin
         entry_high_q[i] <= word_data[8*i+1 +: 7];
       end
     end
@@ -176,7 +184,7 @@ module latency_ring (
   always_ff @(posedge clk_record or negedge rst_n) begin
     if (!rst_n) begin
       record_valid_q <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (record_phase == 2'd2) begin
       record_valid_q <= entry_valid_q;
     end
   end
@@ -186,7 +194,7 @@ module latency_ring (
       record_id_q <= '0;
       record_hit_q <= '0;
       record_low_q <= '0;
-    end else if (phase == 2'd2 && entry_valid_q) begin
+    end else if (record_phase == 2'd2 && entry_valid_q) begin
       record_id_q <= entry_id_q;
       record_hit_q <= entry_hit_q;
       record_low_q <= entry_low_q;
@@ -197,7 +205,7 @@ module latency_ring (
     always_ff @(posedge clk_record or negedge rst_n) begin
       if (!rst_n) begin
         record_high_q[i] <= '0;
-      end else if (phase == 2'd2 && entry_valid_q && entry_hit_q[i]) begin
+      end else if (record_phase == 2'd2 && entry_valid_q && entry_hit_q[i]) begin
         record_high_q[i] <= entry_high_q[i];
       end
     end
@@ -213,7 +221,7 @@ module latency_ring (
   always_ff @(posedge clk_record or negedge rst_n) begin
     if (!rst_n) begin
       record_stub_hit_q <= '0;
-    end else if (phase == 2'd1 && record_valid_q) begin
+    end else if (record_phase == 2'd1 && record_valid_q) begin
       record_stub_hit_q <= stub_hit;
     end
   end
@@ -222,7 +230,7 @@ module latency_ring (
     always_ff @(posedge clk_record or negedge rst_n) begin
       if (!rst_n) begin
         record_stub_q[s] <= '0;
-      end else if (phase == 2'd1 && record_valid_q && stub_hit[s]) begin
+      end else if (record_phase == 2'd1 && record_valid_q && stub_hit[s]) begin
         record_stub_q[s] <= stub_word[12*s +: 12];
       end
     end
@@ -255,7 +263,7 @@ module latency_ring (
   assign ring_addr = ring_read ? read_address_q : map_slot;
 
   // occupancy map
-  assign occupancy_update = (phase == 2'd2) && (ring_write || !map_clear_q);
+  assign occupancy_update = (record_phase == 2'd2) && (ring_write || !map_clear_q);
   assign write_mask = 8'd1 << map_slot[2:0];
   assign occupancy = occupancy_q;
 
@@ -312,7 +320,7 @@ module latency_ring (
     if (!rst_n) begin
       accept_q <= 1'b0;
       occupied_q <= 1'b0;
-    end else if (phase == 2'd2) begin
+    end else if (derandomizer_phase == 2'd2) begin
       accept_q <= accept;
       occupied_q <= accept && occupancy[ring_slot];
     end
@@ -324,7 +332,7 @@ module latency_ring (
       lag_q <= '0;
       error_q <= 1'b0;
       dropped_flag_q <= 1'b0;
-    end else if (phase == 2'd2 && accept) begin
+    end else if (derandomizer_phase == 2'd2 && accept) begin
       read_address_q <= ring_slot;
       lag_q <= lag_id;
       error_q <= link_error;
@@ -335,7 +343,7 @@ module latency_ring (
   always_ff @(posedge clk_derandomizer or negedge rst_n) begin
     if (!rst_n) begin
       drop_pending_q <= 1'b0;
-    end else if (phase == 2'd2 && trigger) begin
+    end else if (derandomizer_phase == 2'd2 && trigger) begin
       drop_pending_q <= !accept;
     end
   end
@@ -343,7 +351,7 @@ module latency_ring (
   always_ff @(posedge clk_derandomizer or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count_q <= '0;
-    end else if (phase == 2'd2 && trigger && !accept && dropped_count_q != 16'hffff) begin
+    end else if (derandomizer_phase == 2'd2 && trigger && !accept && dropped_count_q != 16'hffff) begin
       dropped_count_q <= dropped_count_q + 16'd1;
     end
   end
@@ -355,7 +363,7 @@ module latency_ring (
       reserve_pointer_q <= '0;
     end else if (bist_end) begin
       reserve_pointer_q <= '0;
-    end else if (phase == 2'd2 && accept) begin
+    end else if (derandomizer_phase == 2'd2 && accept) begin
       reserve_pointer_q <= reserve_pointer_q + 7'd1;
     end
   end
@@ -364,9 +372,9 @@ module latency_ring (
   always_ff @(posedge clk_derandomizer or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
-    end else if (phase == 2'd2 && accept_q) begin
+    end else if (derandomizer_phase == 2'd2 && accept_q) begin
       write_q <= 1'b1;
-    end else if (phase == 2'd0) begin
+    end else if (derandomizer_phase == 2'd0) begin
       write_q <= 1'b0;
     end
   end
@@ -377,7 +385,7 @@ module latency_ring (
       write_lag_q <= '0;
       write_error_q <= 1'b0;
       write_dropped_q <= 1'b0;
-    end else if (phase == 2'd2 && accept_q) begin
+    end else if (derandomizer_phase == 2'd2 && accept_q) begin
       write_ring_q <= occupied_q;
       write_lag_q <= lag_q;
       write_error_q <= error_q;
@@ -435,7 +443,7 @@ module latency_ring (
       read_q <= 1'b0;
     end else if (derand_read) begin
       read_q <= 1'b1;
-    end else if (phase == 2'd2) begin
+    end else if (derandomizer_phase == 2'd2) begin
       read_q <= 1'b0;
     end
   end
@@ -455,7 +463,7 @@ module latency_ring (
     if (!rst_n) begin
       sending_q <= 1'b0;
       event_slot_q <= '0;
-    end else if (phase == 2'd2) begin
+    end else if (derandomizer_phase == 2'd2) begin
       if (read_q) begin
         sending_q <= 1'b1;
         event_slot_q <= '0;
@@ -470,7 +478,7 @@ module latency_ring (
   always_ff @(posedge clk_derandomizer or negedge rst_n) begin
     if (!rst_n) begin
       event_count_q <= '0;
-    end else if (phase == 2'd2 && sending_q && last_slot) begin
+    end else if (derandomizer_phase == 2'd2 && sending_q && last_slot) begin
       event_count_q <= event_count_q + 8'd1;
     end
   end
