@@ -133,7 +133,8 @@ link carries an empty crossing with an idle command.
    * - S7
      - 0
      - stub selector, latency ring
-     - stub word, whose upper half drives the pads at once; the record register
+     - stub word, whose upper half drives the pads at once. S7 holds it until the next phase 0, and the ring
+       write at phase 2 takes the record's stubs from it
    * - output
      - falling edge in phase 2
      - stub selector
@@ -354,8 +355,8 @@ is one with at least one centroid below 254. The enables are those with ``test_m
    * - ``u_gate_stub_selector``
      - phase 2 when S5 or S6 holds a non-empty crossing, phase 0 when S6 does or S7 holds a stub
    * - ``u_gate_record``
-     - phase 2 when S1 holds a non-empty word or the entry or record register holds a crossing with hits, and
-       phase 1 when the record register does (stub capture). Phase 2 of every crossing until 512 crossings have
+     - phase 2 when S1 holds a non-empty word or the entry or record register holds a crossing with hits.
+       Phase 2 of every crossing until 512 crossings have
        passed without a ring write, which clears the occupancy map, and the clock after a BIST run
    * - ``u_gate_derandomizer``
      - phase 2 when S2 holds a trigger, a trigger was accepted one slot earlier, the derandomizer was read in the
@@ -367,7 +368,7 @@ is one with at least one centroid below 254. The enables are those with ``test_m
      - the clock of a configuration transfer. Always while the synchronized ``ring_rst_n`` level is low
 
 Below the root gates the maps and the coincidence registers are gated by region of 16 positions, the ranks by
-region and the stubs by stub, the occupancy map of the latency ring by group of 32 slots, and the centroid and stub
+region and the stubs by stub, the occupancy map of the latency ring by group of 32 slots, and the centroid
 fields of the record by slot, on the data they hold. Each FIFO entry is gated by its own write and each of its
 slots by its hit, as are the slots of the staging register, and each macro and its read capture register have gates
 of their own. Only the phase counter, the link receiver's pointers, read control and status, the command and low
@@ -424,8 +425,8 @@ in every slot, differs from a partial one only in the number of regions and slot
      - regions with a found position, stubs found
    * - ``u_gate_record``
      - phase 2, only while the occupancy map is being cleared
-     - phase 2 of its S1 slot and the two slots after it, phase 1 for the stubs
-     - phase 2 of its S1 slot and the two slots after it, phase 1 for the stubs
+     - phase 2 of its S1 slot and the two slots after it
+     - phase 2 of its S1 slot and the two slots after it
    * - record slot field
      - none
      - slots with a hit
@@ -463,8 +464,8 @@ The units' own gates and register enables follow these rules:
 - A region of the S4 registers loads only when the seed map has a bit in it or had one in the crossing before. A
   region of the S5 found and bend registers loads only at phase 1, and only when its S4 region holds a seed or it
   still holds a found bit.
-- The record's entry and record stages load a slot's upper seven centroid bits only for a slot that holds a hit,
-  and a stub field only for a found stub. The hit flags restore the empty slots.
+- The record's entry and record stages load a slot's upper seven centroid bits only for a slot that holds a hit.
+  The hit flags restore the empty slots. The record holds no stubs of its own, so its gate takes no phase 1 clock.
 - A FIFO entry's data flops are clocked only for a valid non-empty word, and the upper seven bits of a slot only
   for a slot that holds a hit. An empty or discarded word loads only the entry's flags and command. In the same
   way the staging register loads the upper bits of a slot only when the slot holds a hit, and its slot flags only

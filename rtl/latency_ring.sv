@@ -47,11 +47,7 @@ module latency_ring (
   logic [9:0]       record_hit_q;
   logic [9:0]       record_low_q;
   logic [9:0][6:0]  record_high_q;
-  logic [2:0]       stub_hit;
-  logic [2:0]       record_stub_hit_q;
-  logic [2:0][11:0] record_stub_q;
   logic [79:0]      record_centroids;
-  logic [35:0]      record_stubs;
   logic [127:0]     record;
   logic             record_has_hit;
   logic [1:0]       record_phase;
@@ -211,43 +207,17 @@ module latency_ring (
     end
   end
 
-  // stubs of S7
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      stub_hit[s] = stub_word[12*s +: 12] != 12'hff0;
-    end
-  end
-
-  always_ff @(posedge clk_record or negedge rst_n) begin
-    if (!rst_n) begin
-      record_stub_hit_q <= '0;
-    end else if (record_phase == 2'd1 && record_valid_q) begin
-      record_stub_hit_q <= stub_hit;
-    end
-  end
-
-  for (genvar s = 0; s < 3; s++) begin : g_record_stub
-    always_ff @(posedge clk_record or negedge rst_n) begin
-      if (!rst_n) begin
-        record_stub_q[s] <= '0;
-      end else if (record_phase == 2'd1 && record_valid_q && stub_hit[s]) begin
-        record_stub_q[s] <= stub_word[12*s +: 12];
-      end
-    end
-  end
-
   // record word
   always_comb begin
     for (int i = 0; i < 10; i++) begin
       record_centroids[8*i+1 +: 7] = record_hit_q[i] ? record_high_q[i] : 7'h7f;
       record_centroids[8*i] = record_low_q[i];
     end
-    for (int s = 0; s < 3; s++) begin
-      record_stubs[12*s +: 12] = record_stub_hit_q[s] ? record_stub_q[s] : 12'hff0;
-    end
   end
 
-  assign record = {record_id_q, record_stubs, record_centroids};
+  // S7 holds the stub word from phase 0 until the next phase 0, so the write at phase 2 takes the stubs
+  // straight from it and the record gate needs no phase 1 clock.
+  assign record = {record_id_q, stub_word, record_centroids};
 
   // ring access
   // The crossing at S2 two slots ago is written, so its slot is two behind the current one.
@@ -537,8 +507,7 @@ module latency_ring (
 
   // root gate enables
   assign record_enable = bist_end
-    || ((phase == 2'd2) && (!word_empty || entry_valid_q || record_valid_q || !map_clear_q))
-    || ((phase == 2'd1) && record_valid_q);
+    || ((phase == 2'd2) && (!word_empty || entry_valid_q || record_valid_q || !map_clear_q));
 
   assign derandomizer_enable = bist_end
     || ((phase == 2'd2) && (trigger || accept_q || read_q || sending_q))

@@ -297,7 +297,6 @@ module latency_ring_rules (
   input logic [79:0]  word_data,
   input logic         word_empty,
   input logic         trigger,
-  input logic [35:0]  stub_word,
   input logic         bist_select,
   input logic         bist_end,
   input logic         record_enable,
@@ -308,7 +307,6 @@ module latency_ring_rules (
   input logic         entry_valid_q,
   input logic [9:0]   entry_hit_q,
   input logic [9:0][6:0] record_high_q,
-  input logic [2:0][11:0] record_stub_q,
   input logic         ring_write,
   input logic [8:0]   write_slot,
   input logic         accept,
@@ -372,9 +370,8 @@ module latency_ring_rules (
   // root gates
   record_gate : assert property (@(posedge clk) disable iff (!active)
     record_enable |-> bist_end
-                      || (phase == 2'd2 && (!word_empty || entry_hits_q || record_hits_q || unwritten_q != 10'd512))
-                      || (phase == 2'd1 && record_hits_q))
-    else $error("enable rule: u_gate_record opens only for S1, entry and record crossings with hits, stub capture, the occupancy clear and the clock after a BIST run");
+                      || (phase == 2'd2 && (!word_empty || entry_hits_q || record_hits_q || unwritten_q != 10'd512)))
+    else $error("enable rule: u_gate_record opens only at phase 2 for S1, entry and record crossings with hits, the occupancy clear and the clock after a BIST run");
 
   derandomizer_gate : assert property (@(posedge clk) disable iff (!active)
     derandomizer_enable |-> bist_end
@@ -408,12 +405,6 @@ module latency_ring_rules (
     record_slot_load : assert property (@(posedge clk) disable iff (!active)
       $changed(record_high_q[slot]) |-> $past(phase == 2'd2 && entry_hits_q && entry_slot_hits_q[slot]))
       else $error("enable rule: the record stage loads the upper bits of slot %0d only for a slot that holds a hit", slot);
-  end
-
-  for (genvar stub = 0; stub < 3; stub++) begin : g_record_stub
-    record_stub_load : assert property (@(posedge clk) disable iff (!active)
-      $changed(record_stub_q[stub]) |-> $past(phase == 2'd1 && record_hits_q && stub_word[12 * stub +: 12] != 12'hff0))
-      else $error("enable rule: the record loads stub field %0d only for a found stub", stub);
   end
 
   // derandomizer write stage
@@ -625,7 +616,6 @@ bind latency_ring latency_ring_rules u_enable_rules (
   .word_data            (word_data),
   .word_empty           (word_empty),
   .trigger              (trigger),
-  .stub_word            (stub_word),
   .bist_select          (bist_select),
   .bist_end             (bist_end),
   .record_enable        (record_enable),
@@ -636,7 +626,6 @@ bind latency_ring latency_ring_rules u_enable_rules (
   .entry_valid_q        (entry_valid_q),
   .entry_hit_q          (entry_hit_q),
   .record_high_q        (record_high_q),
-  .record_stub_q        (record_stub_q),
   .ring_write           (ring_write),
   .write_slot           (write_slot),
   .accept               (accept),
