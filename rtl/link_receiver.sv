@@ -88,8 +88,6 @@ module link_receiver (
   logic        read_next;
   logic        read_fail;
   logic        read_commit;
-  logic        read_data;
-  logic        index_clk;
   logic [2:0]  read_index;
 
   // a slot of 254 or 255 holds no hit
@@ -384,29 +382,12 @@ module link_receiver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer_q <= 4'd0;
+      commit_index_q <= 3'd0;
     end else if (read_start) begin
       read_pointer_q <= synced_count;
+      commit_index_q <= read_index;
     end else if (read_next) begin
       read_pointer_q <= read_pointer_q + 4'd1;
-    end
-  end
-
-  // The index steers only the data of S1, so it moves only for a word with hits. Moving it for every read
-  // would toggle the whole read multiplexer in idle crossings. The enable reaches the FIFO flags, so the
-  // index has a gate of its own.
-  assign read_data = read_commit && entry_valid[read_index] && !entry_empty[read_index];
-
-  clock_gate u_index_gate (
-    .clk_in      (clk),
-    .enable      (read_data),
-    .test_enable (test_mode),
-    .clk_out     (index_clk)
-  );
-
-  always_ff @(posedge index_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      commit_index_q <= 3'd0;
-    end else begin
       commit_index_q <= read_index;
     end
   end
@@ -419,7 +400,7 @@ module link_receiver (
       commit_cmd_q <= 2'b00;
     end else if (read_slot) begin
       commit_word_q <= read_commit && entry_valid[read_index];
-      commit_data_q <= read_data;
+      commit_data_q <= read_commit && entry_valid[read_index] && !entry_empty[read_index];
       commit_cmd_q <= (read_commit && entry_valid[read_index]) ? entry_cmd[read_index] : 2'b00;
     end else if (phase == 2'd0) begin
       commit_word_q <= 1'b0;
