@@ -156,3 +156,89 @@ load, scan shift and capture, and BIST through the trial layouts before the fina
      - The enables are stated as rules in the Watton-SF specification (Power and clock gating). The bench sees
        only the pins, so no run checks them
      - sign-off mutants (signoff-5), listed as a weakness in the README
+
+Review of the clock structure for release 1.1
+---------------------------------------------
+
+The power changes after power-6 (the staging register gated by slot under its stage gate, a gate of its own for the
+read index, the stub selector without its S7 valid flag, the ring address held without an access, the record and
+derandomizer registers reading the phase only while their gates are open, and the ring write taking its stubs from
+S7 so that the record gate opens once a crossing) were reviewed before any layout was built. Two reviewers who had
+no part in the changes worked idle, partial and full load, the crossing after a non-empty one, reset entry and
+release, scan shift and capture, and BIST through them. One ran the bench, the enable rules and three mutants of
+its own on the link receiver change; the other compared every macro access, every ``ro_data`` change and the stub
+word at each ring write between the old and new RTL over the ten bench runs and four more random seeds, and found
+them identical in all 14 runs. No layout of these changes has been built yet, so the items that need one are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The staging register's upper bits now sit behind the stage gate and a slot gate. The five slot gates are
+       new hold endpoints fed straight from the ``hit_data`` pads, whose second half changes at the falling edge
+       that closes them, so the hold repair may add buffers on the 35 upper bits
+     - medium
+     - Kept, to be measured: ``hit_clk`` insertion, hold buffers on ``hit_data`` and partial-load power against
+       release 1.0. If the buffers eat the saving, five falling-edge slot gates go straight on the link clock
+     - open: the first routed run of these changes
+   * - D2
+     - The gate of its own for the read index adds a gate beside the root with its own branch to the link
+       receiver: three more gate clock edges a crossing and a branch of about 1 mm at full and partial load,
+       against three flop edges and the read multiplexer's toggling saved in idle. Its enable also carries the
+       FIFO flags of the link clock into a latch at the core centre
+     - low
+     - The change is taken back; the index moves at every read as in release 1.0
+     - the revert commit; bench and enable rules in ``make ci``
+   * - D3
+     - The commit message of the staging change claims about 26 fewer edges a partial crossing. With 1.33
+       first-half slots holding a hit, and each stage-gate opening also clocking five flag flops and five slot
+       gates, it is about 17 fewer
+     - low
+     - The figure of 17 is the one to check in the routed account
+     - open: the first routed run of these changes
+   * - D4
+     - The new staging rules and the new S7 term of the stub selector gate have no mutant in the enable-rule
+       self-test
+     - low
+     - Mutants for each: the staging gate and a slot gate forced open, and the S7 term forced to 1
+     - open
+   * - D5
+     - The specification reads "its slot flags only for a half with a hit and the half after it", which reads as
+       the second half of the same word
+     - low
+     - "and for the first half of the next word, while they still hold a hit"
+     - open
+   * - D6
+     - Synthesis warns that ``stage_high_q`` may see a pulse in test mode, as it does for the FIFO entries. The
+       flags change only while both latches are closed
+     - low
+     - Listed with the accepted FIFO-entry warnings
+     - open
+   * - D7
+     - Nothing in the latency ring's rules ties the ring write to S7 once the record's own stub register is gone
+     - low
+     - A rule that the stub word is stable at every ring write
+     - open
+   * - D8
+     - The ring write now takes S7 at the east edge straight to the data pins of ring banks 2 and 3, and
+       ``record_valid_q``, ``map_clear_q`` and ``occupied_q`` now reach the ring address pins, two of them
+       launched on the write edge itself
+     - low
+     - Setup from S7 to the macro data at the slow corner and address hold at the fast corner to be read in the
+       first routed run
+     - open: the first routed run of these changes
+   * - D9
+     - Cases worked without a fault: idle, partial and full load, the crossing after a non-empty one, the
+       falling-edge gate's enable timing, reset entry and release, BIST, S7 held through the phase 2 write in
+       every case, the ring and derandomizer address, write enable and data at each macro edge, the record and
+       derandomizer phase copies with triggers and readout, and the occupancy clear after 512 crossings. Scan
+       shift and capture were worked by hand only
+     -
+     -
+     - bench, enable rules and the reviewers' comparison runs; scan shift open until a layout is built

@@ -209,3 +209,13 @@ cause, fix and figures.
      -
      - partial 56.6%, idle 14.8% of 15.80 mW
      - power-6
+   * - power-7
+     - 6c1d60a to 2535264 (RTL), each on 597d52e
+     - placed estimates of the power changes after power-6
+     -
+     -
+     -
+     -
+     -
+     - partial 53.2% to 53.9%, idle 9.8% to 11.0%, placed
+     - power-7

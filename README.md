@@ -30,6 +30,14 @@ that names the power record it answers (power-2 to power-5): the link receiver g
 reading the phase only while its unit gate is open, gates of their own for the two SRAM rows, and the readout
 stage loading only where a line changes.
 
+After release 1.0 the power script also accounts for power by unit, register and repair buffer (run record
+power-6), and five RTL changes for partial-load power followed, each reviewed before any layout (Watton-SF design
+review, Review of the clock structure for release 1.1): the staging register gated by slot, the stub selector
+without its S7 valid flag, the ring address held without an access, the record and derandomizer registers reading
+the phase only while their gates are open, and the ring write taking its stubs from S7. Their placed estimates are
+in power-7. No layout or sign-off run of them exists yet, so every figure in the table below is still that of
+the release 1.0 layout, and the RTL at the head of main is not signed off.
+
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Setup, every mode, slow corner, 5% OCV | 0 | +0.825 ns (func and bist), +6.341 ns (shift) | signoff-5 | a9b66df |
