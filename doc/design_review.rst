@@ -207,13 +207,13 @@ them identical in all 14 runs. No layout of these changes has been built yet, so
        self-test
      - low
      - Mutants for each: the staging gate and a slot gate forced open, and the S7 term forced to 1
-     - open
+     - ``make enable-rules-selftest``: all three caught, in the idle and partial-load runs
    * - D5
      - The specification reads "its slot flags only for a half with a hit and the half after it", which reads as
        the second half of the same word
      - low
-     - "and for the first half of the next word, while they still hold a hit"
-     - open
+     - "and for the first half of the next word while they still hold a hit"
+     - the specification (Power and clock gating), as changed
    * - D6
      - Synthesis warns that ``stage_high_q`` may see a pulse in test mode, as it does for the FIFO entries. The
        flags change only while both latches are closed
@@ -223,8 +223,9 @@ them identical in all 14 runs. No layout of these changes has been built yet, so
    * - D7
      - Nothing in the latency ring's rules ties the ring write to S7 once the record's own stub register is gone
      - low
-     - A rule that the stub word is stable at every ring write
-     - open
+     - A rule that the stub word is stable at every ring write (``ring_write_stubs_held``); it has no mutant in
+       the self-test yet
+     - ``make enable-rules``: all ten bench runs pass with it
    * - D8
      - The ring write now takes S7 at the east edge straight to the data pins of ring banks 2 and 3, and
        ``record_valid_q``, ``map_clear_q`` and ``occupied_q`` now reach the ring address pins, two of them

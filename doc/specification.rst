@@ -469,7 +469,8 @@ The units' own gates and register enables follow these rules:
 - A FIFO entry's data flops are clocked only for a valid non-empty word, and the upper seven bits of a slot only
   for a slot that holds a hit. An empty or discarded word loads only the entry's flags and command. In the same
   way the staging register loads the upper bits of a slot only when the slot holds a hit, and its slot flags only
-  for a half with a hit and the half after it, and S1 loads the upper bits of a slot only for a slot with a hit.
+  for a half with a hit and for the first half of the next word while they still hold a hit, and S1 loads the
+  upper bits of a slot only for a slot with a hit.
 - The derandomizer write stage takes a trigger's lagging ID and its error and dropped flags only at phase 2 of the
   slot after the trigger was accepted.
 

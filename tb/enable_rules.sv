@@ -308,6 +308,7 @@ module latency_ring_rules (
   input logic [9:0]   entry_hit_q,
   input logic [9:0][6:0] record_high_q,
   input logic         ring_write,
+  input logic [35:0]  stub_word,
   input logic [8:0]   write_slot,
   input logic         accept,
   input logic [11:0]  write_lag_q,
@@ -372,6 +373,10 @@ module latency_ring_rules (
     record_enable |-> bist_end
                       || (phase == 2'd2 && (!word_empty || entry_hits_q || record_hits_q || unwritten_q != 10'd512)))
     else $error("enable rule: u_gate_record opens only at phase 2 for S1, entry and record crossings with hits, the occupancy clear and the clock after a BIST run");
+
+  ring_write_stubs_held : assert property (@(posedge clk) disable iff (!active)
+    ring_write |-> $stable(stub_word))
+    else $error("enable rule: the ring write takes the stubs that S7 has held since phase 0");
 
   derandomizer_gate : assert property (@(posedge clk) disable iff (!active)
     derandomizer_enable |-> bist_end
@@ -627,6 +632,7 @@ bind latency_ring latency_ring_rules u_enable_rules (
   .entry_hit_q          (entry_hit_q),
   .record_high_q        (record_high_q),
   .ring_write           (ring_write),
+  .stub_word            (stub_word),
   .write_slot           (write_slot),
   .accept               (accept),
   .write_lag_q          (write_lag_q),

@@ -1,0 +1,1 @@
+s/^      \.enable      (!half_empty\[slot\]),$/      .enable      (1'b1),/
