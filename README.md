@@ -36,7 +36,9 @@ review, Review of the clock structure for release 1.1): the staging register gat
 without its S7 valid flag, the ring address held without an access, the record and derandomizer registers reading
 the phase only while their gates are open, and the ring write taking its stubs from S7. Their placed estimates are
 in power-7. No layout or sign-off run of them exists yet, so every figure in the table below is still that of
-the release 1.0 layout, and the RTL at the head of main is not signed off.
+the release 1.0 layout, and the RTL at the head of main is not signed off. At the head, `make ci` passes; the
+mutant draw of the new RTL meets both bars, and its survivors are 11, 28, 91, 93, 94, 95 and 112 (the draw's
+numbers follow the RTL, so they differ from those of signoff-5).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
