@@ -7,9 +7,12 @@ module clock_reset (
   input  logic test_mode,
   input  logic link_read_enable,
   input  logic trigger_enable,
-  input  logic hit_map_enable,
-  input  logic coincidence_enable,
-  input  logic stub_selector_enable,
+  input  logic hit_map_s2_enable,
+  input  logic hit_map_s3_enable,
+  input  logic coincidence_s4_enable,
+  input  logic coincidence_s5_enable,
+  input  logic stub_selector_s6_enable,
+  input  logic stub_selector_s7_enable,
   input  logic record_enable,
   input  logic derandomizer_enable,
   input  logic bist_enable,
@@ -18,9 +21,12 @@ module clock_reset (
   output logic ring_side_clk,
   output logic clk_link_read,
   output logic clk_trigger,
-  output logic clk_hit_map,
-  output logic clk_coincidence,
-  output logic clk_stub_selector,
+  output logic clk_hit_map_s2,
+  output logic clk_hit_map_s3,
+  output logic clk_coincidence_s4,
+  output logic clk_coincidence_s5,
+  output logic clk_stub_selector_s6,
+  output logic clk_stub_selector_s7,
   output logic clk_record,
   output logic clk_derandomizer,
   output logic clk_bist,
@@ -178,25 +184,46 @@ module clock_reset (
     .clk_out     (clk_trigger)
   );
 
-  clock_gate u_gate_hit_map (
+  clock_gate u_gate_hit_map_s2 (
     .clk_in      (clk),
-    .enable      (hit_map_enable),
+    .enable      (hit_map_s2_enable),
     .test_enable (test_mode),
-    .clk_out     (clk_hit_map)
+    .clk_out     (clk_hit_map_s2)
   );
 
-  clock_gate u_gate_coincidence (
+  clock_gate u_gate_hit_map_s3 (
     .clk_in      (clk),
-    .enable      (coincidence_enable),
+    .enable      (hit_map_s3_enable),
     .test_enable (test_mode),
-    .clk_out     (clk_coincidence)
+    .clk_out     (clk_hit_map_s3)
   );
 
-  clock_gate u_gate_stub_selector (
+  clock_gate u_gate_coincidence_s4 (
     .clk_in      (clk),
-    .enable      (stub_selector_enable),
+    .enable      (coincidence_s4_enable),
     .test_enable (test_mode),
-    .clk_out     (clk_stub_selector)
+    .clk_out     (clk_coincidence_s4)
+  );
+
+  clock_gate u_gate_coincidence_s5 (
+    .clk_in      (clk),
+    .enable      (coincidence_s5_enable),
+    .test_enable (test_mode),
+    .clk_out     (clk_coincidence_s5)
+  );
+
+  clock_gate u_gate_stub_selector_s6 (
+    .clk_in      (clk),
+    .enable      (stub_selector_s6_enable),
+    .test_enable (test_mode),
+    .clk_out     (clk_stub_selector_s6)
+  );
+
+  clock_gate u_gate_stub_selector_s7 (
+    .clk_in      (clk),
+    .enable      (stub_selector_s7_enable),
+    .test_enable (test_mode),
+    .clk_out     (clk_stub_selector_s7)
   );
 
   clock_gate u_gate_record (

@@ -1,20 +1,23 @@
 module coincidence_array #(
   parameter int WINDOW_REACH = 7
 ) (
-  input  logic          clk,
+  input  logic          clk_s4,
+  input  logic          clk_s5,
   input  logic          rst_n,
   input  logic [1:0]    phase,
   input  logic [253:0]  seed_map,
   input  logic [253:0]  corr_map,
   input  logic [3:0]    map_window,
   input  logic          map_valid,
-  output logic          gate_enable,
+  output logic          gate_enable_s4,
+  output logic          gate_enable_s5,
   output logic [253:0]  found,
   output logic [1015:0] bend,
   output logic          match_valid
 );
 
   logic [1:0] unit_phase;
+  logic       gate_enable;
   localparam int POSITIONS = 254;
   localparam int REGIONS = 16;
   localparam int REGION_WIDTH = 16;
@@ -56,9 +59,10 @@ module coincidence_array #(
     return distance;
   endfunction
 
-  // root gate
-  assign gate_enable = (phase == 2'd0 && (map_valid || near_valid_q))
-                    || (phase == 2'd1 && (near_valid_q || match_valid_q));
+  // root gates, one for S4 and one for S5
+  assign gate_enable_s4 = (phase == 2'd0 && (map_valid || near_valid_q));
+  assign gate_enable_s5 = (phase == 2'd1 && (near_valid_q || match_valid_q));
+  assign gate_enable = gate_enable_s4 || gate_enable_s5;
 
   // The registers below see the phase only while the unit gate is open, so that the phase decode of
   // every region stays still in crossings that do not reach the unit.
@@ -114,7 +118,7 @@ module coincidence_array #(
   // stage s4, each region gated on its seeds
   assign window_limit = (int'(map_window) > WINDOW_REACH) ? DISTANCE_WIDTH'(WINDOW_REACH) : DISTANCE_WIDTH'(map_window);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_s4 or negedge rst_n) begin
     if (!rst_n) begin
       near_limit_q <= '0;
       near_valid_q <= 1'b0;
@@ -130,7 +134,7 @@ module coincidence_array #(
 
     assign seed_region_new[region] = |seed_map[LOW +: WIDTH];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_s4 or negedge rst_n) begin
       if (!rst_n) begin
         near_region_q[region] <= 1'b0;
         near_below_found_q[LOW +: WIDTH] <= '0;
@@ -175,7 +179,7 @@ module coincidence_array #(
   end
 
   // stage s5, each region gated on its contents
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_s5 or negedge rst_n) begin
     if (!rst_n) begin
       match_valid_q <= 1'b0;
     end else if (unit_phase == 2'd1) begin
@@ -187,7 +191,7 @@ module coincidence_array #(
     localparam int LOW = REGION_WIDTH * region;
     localparam int WIDTH = (region == REGIONS - 1) ? POSITIONS - LOW : REGION_WIDTH;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_s5 or negedge rst_n) begin
       if (!rst_n) begin
         found_q[LOW +: WIDTH] <= '0;
         bend_q[4 * LOW +: 4 * WIDTH] <= '0;
@@ -203,7 +207,7 @@ module coincidence_array #(
   assign match_valid = match_valid_q;
 
   // checks
-  invalid_match_is_clear : assert property (@(posedge clk) disable iff (!rst_n)
+  invalid_match_is_clear : assert property (@(posedge clk_s5) disable iff (!rst_n)
     match_valid_q || (found_q == '0 && bend_q == '0));
 
 endmodule

@@ -1,12 +1,14 @@
 module hit_map_builder (
-  input  logic         clk,
+  input  logic         clk_s2,
+  input  logic         clk_s3,
   input  logic         rst_n,
   input  logic [1:0]   phase,
   input  logic [79:0]  word_data,
   input  logic         word_empty,
   input  logic [31:0]  region_offset,
   input  logic [3:0]   window_half_width,
-  output logic         gate_enable,
+  output logic         gate_enable_s2,
+  output logic         gate_enable_s3,
   output logic [253:0] seed_map,
   output logic [253:0] corr_map,
   output logic [3:0]   map_window,
@@ -14,6 +16,7 @@ module hit_map_builder (
 );
 
   logic [1:0] unit_phase;
+  logic       gate_enable;
   localparam int POSITIONS = 254;
   localparam int REGIONS = 8;
   localparam int GATE_REGIONS = 16;
@@ -51,9 +54,12 @@ module hit_map_builder (
   logic [2:0]           map_window_q;
   logic                 map_valid_q;
 
-  // root gate
-  assign gate_enable = (phase == 2'd1 && (!word_empty || crossing_valid_q))
-                    || (phase == 2'd2 && (crossing_valid_q || map_valid_q));
+  // root gates
+  // S2 and S3 load at different phases, so each has a root gate of its own and a region gate of either
+  // takes one clock a crossing.
+  assign gate_enable_s2 = (phase == 2'd1 && (!word_empty || crossing_valid_q));
+  assign gate_enable_s3 = (phase == 2'd2 && (crossing_valid_q || map_valid_q));
+  assign gate_enable = gate_enable_s2 || gate_enable_s3;
 
   // The registers below see the phase only while the unit gate is open, so that the phase decode of
   // every region stays still in crossings that do not reach the unit.
@@ -81,7 +87,7 @@ module hit_map_builder (
   end
 
   // stage s2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_s2 or negedge rst_n) begin
     if (!rst_n) begin
       seed_hit_q <= '0;
       corr_hit_q <= '0;
@@ -97,7 +103,7 @@ module hit_map_builder (
 
   // positions load only for a present centroid, the hit flags qualify them
   for (genvar slot = 0; slot < SEEDS; slot++) begin : g_seed_slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_s2 or negedge rst_n) begin
       if (!rst_n) begin
         seed_position_q[slot] <= '0;
       end else if (unit_phase == 2'd1 && seed_present[slot]) begin
@@ -107,7 +113,7 @@ module hit_map_builder (
   end
 
   for (genvar slot = 0; slot < CORRELATIONS; slot++) begin : g_corr_slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_s2 or negedge rst_n) begin
       if (!rst_n) begin
         corr_position_q[slot] <= '0;
       end else if (unit_phase == 2'd1 && corr_present[slot]) begin
@@ -165,7 +171,7 @@ module hit_map_builder (
   end
 
   // stage s3, each region gated on its contents
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_s3 or negedge rst_n) begin
     if (!rst_n) begin
       map_window_q <= '0;
       map_valid_q <= 1'b0;
@@ -180,7 +186,7 @@ module hit_map_builder (
     localparam int LOW = GATE_WIDTH * region;
     localparam int WIDTH = (region == GATE_REGIONS - 1) ? POSITIONS - LOW : GATE_WIDTH;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_s3 or negedge rst_n) begin
       if (!rst_n) begin
         seed_map_q[LOW +: WIDTH] <= '0;
       end else if (unit_phase == 2'd2 && (seed_gate_new[region] || (|seed_map_q[LOW +: WIDTH]))) begin
@@ -188,7 +194,7 @@ module hit_map_builder (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_s3 or negedge rst_n) begin
       if (!rst_n) begin
         corr_map_q[LOW +: WIDTH] <= '0;
       end else if (unit_phase == 2'd2 && (corr_gate_new[region] || (|corr_map_q[LOW +: WIDTH]))) begin
@@ -203,10 +209,10 @@ module hit_map_builder (
   assign map_valid = map_valid_q;
 
   // checks
-  empty_word_reads_as_ones : assert property (@(posedge clk) disable iff (!rst_n)
+  empty_word_reads_as_ones : assert property (@(posedge clk_s2) disable iff (!rst_n)
     !(phase == 2'd1 && word_empty) || (&word_data));
 
-  invalid_maps_are_clear : assert property (@(posedge clk) disable iff (!rst_n)
+  invalid_maps_are_clear : assert property (@(posedge clk_s3) disable iff (!rst_n)
     map_valid_q || (seed_map_q == '0 && corr_map_q == '0));
 
 endmodule

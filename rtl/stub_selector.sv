@@ -1,6 +1,7 @@
 module stub_selector (
   input  logic          clk,
-  input  logic          clk_gated,
+  input  logic          clk_s6,
+  input  logic          clk_s7,
   input  logic          rst_n,
   input  logic          fall_rst_n,
   input  logic          test_mode,
@@ -8,13 +9,15 @@ module stub_selector (
   input  logic [253:0]  found,
   input  logic [1015:0] bend,
   input  logic          match_valid,
-  output logic          gate_enable,
+  output logic          gate_enable_s6,
+  output logic          gate_enable_s7,
   output logic [35:0]   stub_word,
   output logic [17:0]   stub_data,
   output logic          out_clk
 );
 
   logic [1:0] unit_phase;
+  logic       gate_enable;
   localparam int POSITIONS = 254;
   localparam int REGIONS = 16;
   localparam int REGION_WIDTH = 16;
@@ -60,11 +63,12 @@ module stub_selector (
     return sum;
   endfunction
 
-  // root gate
+  // root gates, one for S6 and one for S7
   // S7 is cleared only while it holds a stub, because stubs fill from the first and an S7 without one is
   // already empty.
-  assign gate_enable = (phase == 2'd2 && (match_valid || rank_valid_q))
-                    || (phase == 2'd0 && (rank_valid_q || stub_hit_q[0]));
+  assign gate_enable_s6 = (phase == 2'd2 && (match_valid || rank_valid_q));
+  assign gate_enable_s7 = (phase == 2'd0 && (rank_valid_q || stub_hit_q[0]));
+  assign gate_enable = gate_enable_s6 || gate_enable_s7;
 
   // The registers below see the phase only while the unit gate is open, so that the phase decode of
   // every region stays still in crossings that do not reach the unit.
@@ -119,7 +123,7 @@ module stub_selector (
   end
 
   // stage s6, each region gated on its found bits
-  always_ff @(posedge clk_gated or negedge rst_n) begin
+  always_ff @(posedge clk_s6 or negedge rst_n) begin
     if (!rst_n) begin
       found_count_q <= '0;
       rank_valid_q <= 1'b0;
@@ -135,7 +139,7 @@ module stub_selector (
 
     assign found_region[region] = |found[LOW +: WIDTH];
 
-    always_ff @(posedge clk_gated or negedge rst_n) begin
+    always_ff @(posedge clk_s6 or negedge rst_n) begin
       if (!rst_n) begin
         rank_region_q[region] <= 1'b0;
         rank_q[2 * LOW +: 2 * WIDTH] <= '0;
@@ -172,7 +176,7 @@ module stub_selector (
     assign stub_word[HIGH -: 12] = stub_hit_q[stub] ? {stub_position_q[stub], stub_bend_q[stub]} : EMPTY_STUB;
 
     // stage s7, each stub gated on its contents
-    always_ff @(posedge clk_gated or negedge rst_n) begin
+    always_ff @(posedge clk_s7 or negedge rst_n) begin
       if (!rst_n) begin
         stub_hit_q[stub] <= 1'b0;
         stub_position_q[stub] <= '0;

@@ -29,9 +29,12 @@ module watton_core (
 
   logic clk_link_read;
   logic clk_trigger;
-  logic clk_hit_map;
-  logic clk_coincidence;
-  logic clk_stub_selector;
+  logic clk_hit_map_s2;
+  logic clk_hit_map_s3;
+  logic clk_coincidence_s4;
+  logic clk_coincidence_s5;
+  logic clk_stub_selector_s6;
+  logic clk_stub_selector_s7;
   logic clk_record;
   logic clk_derandomizer;
   logic clk_bist;
@@ -39,9 +42,12 @@ module watton_core (
 
   logic link_read_enable;
   logic trigger_enable;
-  logic hit_map_enable;
-  logic coincidence_enable;
-  logic stub_selector_enable;
+  logic hit_map_s2_enable;
+  logic hit_map_s3_enable;
+  logic coincidence_s4_enable;
+  logic coincidence_s5_enable;
+  logic stub_selector_s6_enable;
+  logic stub_selector_s7_enable;
   logic record_enable;
   logic derandomizer_enable;
   logic bist_enable;
@@ -114,9 +120,12 @@ module watton_core (
     .test_mode            (test_mode),
     .link_read_enable     (link_read_enable),
     .trigger_enable       (trigger_enable),
-    .hit_map_enable       (hit_map_enable),
-    .coincidence_enable   (coincidence_enable),
-    .stub_selector_enable (stub_selector_enable),
+    .hit_map_s2_enable    (hit_map_s2_enable),
+    .hit_map_s3_enable    (hit_map_s3_enable),
+    .coincidence_s4_enable (coincidence_s4_enable),
+    .coincidence_s5_enable (coincidence_s5_enable),
+    .stub_selector_s6_enable (stub_selector_s6_enable),
+    .stub_selector_s7_enable (stub_selector_s7_enable),
     .record_enable        (record_enable),
     .derandomizer_enable  (derandomizer_enable),
     .bist_enable          (bist_enable),
@@ -125,9 +134,12 @@ module watton_core (
     .ring_side_clk        (ring_side_clk),
     .clk_link_read        (clk_link_read),
     .clk_trigger          (clk_trigger),
-    .clk_hit_map          (clk_hit_map),
-    .clk_coincidence      (clk_coincidence),
-    .clk_stub_selector    (clk_stub_selector),
+    .clk_hit_map_s2       (clk_hit_map_s2),
+    .clk_hit_map_s3       (clk_hit_map_s3),
+    .clk_coincidence_s4   (clk_coincidence_s4),
+    .clk_coincidence_s5   (clk_coincidence_s5),
+    .clk_stub_selector_s6 (clk_stub_selector_s6),
+    .clk_stub_selector_s7 (clk_stub_selector_s7),
     .clk_record           (clk_record),
     .clk_derandomizer     (clk_derandomizer),
     .clk_bist             (clk_bist),
@@ -180,14 +192,16 @@ module watton_core (
   );
 
   hit_map_builder u_hit_map (
-    .clk               (clk_hit_map),
+    .clk_s2            (clk_hit_map_s2),
+    .clk_s3            (clk_hit_map_s3),
     .rst_n             (core_rst_n),
     .phase             (phase),
     .word_data         (word_data),
     .word_empty        (word_empty),
     .region_offset     (region_offset),
     .window_half_width (window_half_width),
-    .gate_enable       (hit_map_enable),
+    .gate_enable_s2    (hit_map_s2_enable),
+    .gate_enable_s3    (hit_map_s3_enable),
     .seed_map          (seed_map),
     .corr_map          (corr_map),
     .map_window        (map_window),
@@ -197,14 +211,16 @@ module watton_core (
   coincidence_array #(
     .WINDOW_REACH (5)
   ) u_coincidence (
-    .clk         (clk_coincidence),
+    .clk_s4         (clk_coincidence_s4),
+    .clk_s5         (clk_coincidence_s5),
     .rst_n       (core_rst_n),
     .phase       (phase),
     .seed_map    (seed_map),
     .corr_map    (corr_map),
     .map_window  (map_window),
     .map_valid   (map_valid),
-    .gate_enable (coincidence_enable),
+    .gate_enable_s4 (coincidence_s4_enable),
+    .gate_enable_s5 (coincidence_s5_enable),
     .found       (found),
     .bend        (bend),
     .match_valid (match_valid)
@@ -212,7 +228,8 @@ module watton_core (
 
   stub_selector u_stub_selector (
     .clk         (clk),
-    .clk_gated   (clk_stub_selector),
+    .clk_s6      (clk_stub_selector_s6),
+    .clk_s7      (clk_stub_selector_s7),
     .rst_n       (core_rst_n),
     .fall_rst_n  (core_fall_rst_n),
     .test_mode   (test_mode),
@@ -220,7 +237,8 @@ module watton_core (
     .found       (found),
     .bend        (bend),
     .match_valid (match_valid),
-    .gate_enable (stub_selector_enable),
+    .gate_enable_s6 (stub_selector_s6_enable),
+    .gate_enable_s7 (stub_selector_s7_enable),
     .stub_word   (stub_word),
     .stub_data   (stub_data),
     .out_clk     (out_clk)

@@ -124,7 +124,8 @@ module hit_map_rules (
   input logic         test_mode,
   input logic [1:0]   phase,
   input logic         word_empty,
-  input logic         gate_enable,
+  input logic         gate_enable_s2,
+  input logic         gate_enable_s3,
   input logic [253:0] seed_map_q,
   input logic [253:0] corr_map_q
 );
@@ -146,9 +147,13 @@ module hit_map_rules (
     end
   end
 
-  hit_map_gate : assert property (@(posedge clk) disable iff (!active)
-    gate_enable |-> (phase == 2'd1 && (!word_empty || stage2_q)) || (phase == 2'd2 && (stage2_q || stage3_q)))
-    else $error("enable rule: u_gate_hit_map opens only at phase 1 for S1 or S2 and at phase 2 for S2 or S3 holding a non-empty crossing");
+  hit_map_s2_gate : assert property (@(posedge clk) disable iff (!active)
+    gate_enable_s2 |-> phase == 2'd1 && (!word_empty || stage2_q))
+    else $error("enable rule: u_gate_hit_map_s2 opens only at phase 1 for S1 or S2 holding a non-empty crossing");
+
+  hit_map_s3_gate : assert property (@(posedge clk) disable iff (!active)
+    gate_enable_s3 |-> phase == 2'd2 && (stage2_q || stage3_q))
+    else $error("enable rule: u_gate_hit_map_s3 opens only at phase 2 for S2 or S3 holding a non-empty crossing");
 
   maps_at_phase_2 : assert property (@(posedge clk) disable iff (!active)
     $changed(seed_map_q) || $changed(corr_map_q) |-> $past(phase == 2'd2))
@@ -165,7 +170,8 @@ module coincidence_rules #(
   input logic [1:0]                          phase,
   input logic                                map_valid,
   input logic [253:0]                        seed_map,
-  input logic                                gate_enable,
+  input logic                                gate_enable_s4,
+  input logic                                gate_enable_s5,
   input logic [15:0]                         near_region_q,
   input logic [253:0]                        near_below_found_q,
   input logic [DISTANCE_WIDTH * 254 - 1:0]   near_below_q,
@@ -197,9 +203,13 @@ module coincidence_rules #(
     end
   end
 
-  coincidence_gate : assert property (@(posedge clk) disable iff (!active)
-    gate_enable |-> (phase == 2'd0 && (map_valid || stage4_q)) || (phase == 2'd1 && (stage4_q || stage5_q)))
-    else $error("enable rule: u_gate_coincidence opens only at phase 0 for S3 or S4 and at phase 1 for S4 or S5 holding a non-empty crossing");
+  coincidence_s4_gate : assert property (@(posedge clk) disable iff (!active)
+    gate_enable_s4 |-> phase == 2'd0 && (map_valid || stage4_q))
+    else $error("enable rule: u_gate_coincidence_s4 opens only at phase 0 for S3 or S4 holding a non-empty crossing");
+
+  coincidence_s5_gate : assert property (@(posedge clk) disable iff (!active)
+    gate_enable_s5 |-> phase == 2'd1 && (stage4_q || stage5_q))
+    else $error("enable rule: u_gate_coincidence_s5 opens only at phase 1 for S4 or S5 holding a non-empty crossing");
 
   for (genvar region = 0; region < 16; region++) begin : g_region
     localparam int LOW = 16 * region;
@@ -229,7 +239,8 @@ module stub_selector_rules (
   input logic [1:0]   phase,
   input logic         match_valid,
   input logic [253:0] found,
-  input logic         gate_enable,
+  input logic         gate_enable_s6,
+  input logic         gate_enable_s7,
   input logic [507:0] rank_q,
   input logic [15:0]  rank_region_q,
   input logic [2:0]   found_count_q,
@@ -256,9 +267,13 @@ module stub_selector_rules (
     end
   end
 
-  stub_selector_gate : assert property (@(posedge clk) disable iff (!active)
-    gate_enable |-> (phase == 2'd2 && (match_valid || stage6_q)) || (phase == 2'd0 && (stage6_q || stub_hit_q != '0)))
-    else $error("enable rule: u_gate_stub_selector opens only at phase 2 for S5 or S6 holding a non-empty crossing and at phase 0 for S6 holding one or S7 holding a stub");
+  stub_selector_s6_gate : assert property (@(posedge clk) disable iff (!active)
+    gate_enable_s6 |-> phase == 2'd2 && (match_valid || stage6_q))
+    else $error("enable rule: u_gate_stub_selector_s6 opens only at phase 2 for S5 or S6 holding a non-empty crossing");
+
+  stub_selector_s7_gate : assert property (@(posedge clk) disable iff (!active)
+    gate_enable_s7 |-> phase == 2'd0 && (stage6_q || stub_hit_q != '0))
+    else $error("enable rule: u_gate_stub_selector_s7 opens only at phase 0 for S6 holding a non-empty crossing or S7 holding a stub");
 
   rank_flags_at_phase_2 : assert property (@(posedge clk) disable iff (!active)
     $changed(found_count_q) || $changed(rank_valid_q) |-> $past(phase == 2'd2))
@@ -575,7 +590,8 @@ bind hit_map_builder hit_map_rules u_enable_rules (
   .test_mode   (watton_core.test_mode),
   .phase       (phase),
   .word_empty  (word_empty),
-  .gate_enable (gate_enable),
+  .gate_enable_s2 (gate_enable_s2),
+  .gate_enable_s3 (gate_enable_s3),
   .seed_map_q  (seed_map_q),
   .corr_map_q  (corr_map_q)
 );
@@ -587,7 +603,8 @@ bind coincidence_array coincidence_rules #(.DISTANCE_WIDTH(DISTANCE_WIDTH)) u_en
   .phase              (phase),
   .map_valid          (map_valid),
   .seed_map           (seed_map),
-  .gate_enable        (gate_enable),
+  .gate_enable_s4     (gate_enable_s4),
+  .gate_enable_s5     (gate_enable_s5),
   .near_region_q      (near_region_q),
   .near_below_found_q (near_below_found_q),
   .near_below_q       (near_below_q),
@@ -603,7 +620,8 @@ bind stub_selector stub_selector_rules u_enable_rules (
   .phase         (phase),
   .match_valid   (match_valid),
   .found         (found),
-  .gate_enable   (gate_enable),
+  .gate_enable_s6 (gate_enable_s6),
+  .gate_enable_s7 (gate_enable_s7),
   .rank_q        (rank_q),
   .rank_region_q (rank_region_q),
   .found_count_q (found_count_q),
