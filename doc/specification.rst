@@ -348,12 +348,18 @@ is one with at least one centroid below 254. The enables are those with ``test_m
        or a command. Always while the synchronized ``rst_n`` level is low
    * - ``u_gate_trigger``
      - phase 1 of every crossing. Always while the synchronized ``rst_n`` level is low
-   * - ``u_gate_hit_map``
-     - phase 1 when S1 or S2 holds a non-empty crossing, phase 2 when S2 or S3 does
-   * - ``u_gate_coincidence``
-     - phase 0 when S3 or S4 holds a non-empty crossing, phase 1 when S4 or S5 does
-   * - ``u_gate_stub_selector``
-     - phase 2 when S5 or S6 holds a non-empty crossing, phase 0 when S6 does or S7 holds a stub
+   * - ``u_gate_hit_map_s2``
+     - phase 1 when S1 or S2 holds a non-empty crossing
+   * - ``u_gate_hit_map_s3``
+     - phase 2 when S2 or S3 holds a non-empty crossing
+   * - ``u_gate_coincidence_s4``
+     - phase 0 when S3 or S4 holds a non-empty crossing
+   * - ``u_gate_coincidence_s5``
+     - phase 1 when S4 or S5 holds a non-empty crossing
+   * - ``u_gate_stub_selector_s6``
+     - phase 2 when S5 or S6 holds a non-empty crossing
+   * - ``u_gate_stub_selector_s7``
+     - phase 0 when S6 holds a non-empty crossing or S7 holds a stub
    * - ``u_gate_record``
      - phase 2 when S1 holds a non-empty word or the entry or record register holds a crossing with hits.
        Phase 2 of every crossing until 512 crossings have
@@ -366,6 +372,9 @@ is one with at least one centroid below 254. The enables are those with ``test_m
      - while a BIST run is in progress and in the clock after it. Otherwise only as the BIST rule below allows
    * - ``u_gate_config``
      - the clock of a configuration transfer. Always while the synchronized ``ring_rst_n`` level is low
+
+The hit-map builder, the coincidence array and the stub selector load their two stages at different phases.
+Each stage has a root gate of its own, so that a gate below it takes one clock a crossing.
 
 Below the root gates the maps and the coincidence registers are gated by region of 16 positions, the ranks by
 region and the stubs by stub, the occupancy map of the latency ring by group of 32 slots, and the centroid
@@ -407,10 +416,10 @@ in every slot, differs from a partial one only in the number of regions and slot
      - never
      - phase 0 (S1)
      - phase 0 (S1)
-   * - ``u_gate_hit_map``, ``u_gate_coincidence``, ``u_gate_stub_selector``
+   * - stage gates of the hit map, coincidence array and stub selector (S2 to S7)
      - never
-     - S2 to S7
-     - S2 to S7
+     - each at its own stage
+     - each at its own stage
    * - map region (S3)
      - none
      - regions with a centroid of that layer

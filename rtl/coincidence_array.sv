@@ -64,7 +64,7 @@ module coincidence_array #(
   assign gate_enable_s5 = (phase == 2'd1 && (near_valid_q || match_valid_q));
   assign gate_enable = gate_enable_s4 || gate_enable_s5;
 
-  // The registers below see the phase only while the unit gate is open, so that the phase decode of
+  // The registers below see the phase only while one of the two stage gates is open, so that the phase decode of
   // every region stays still in crossings that do not reach the unit.
   assign unit_phase = gate_enable ? phase : 2'd3;
 

@@ -61,7 +61,7 @@ module hit_map_builder (
   assign gate_enable_s3 = (phase == 2'd2 && (crossing_valid_q || map_valid_q));
   assign gate_enable = gate_enable_s2 || gate_enable_s3;
 
-  // The registers below see the phase only while the unit gate is open, so that the phase decode of
+  // The registers below see the phase only while one of the two stage gates is open, so that the phase decode of
   // every region stays still in crossings that do not reach the unit.
   assign unit_phase = gate_enable ? phase : 2'd3;
 

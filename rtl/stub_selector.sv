@@ -70,7 +70,7 @@ module stub_selector (
   assign gate_enable_s7 = (phase == 2'd0 && (rank_valid_q || stub_hit_q[0]));
   assign gate_enable = gate_enable_s6 || gate_enable_s7;
 
-  // The registers below see the phase only while the unit gate is open, so that the phase decode of
+  // The registers below see the phase only while one of the two stage gates is open, so that the phase decode of
   // every region stays still in crossings that do not reach the unit.
   assign unit_phase = gate_enable ? phase : 2'd3;
 
@@ -192,7 +192,7 @@ module stub_selector (
   // ddr output stage
   // Each line is the exclusive or of a rising and a falling register, so only one register changes at each
   // output edge. Both reset to zero and are kept relative to the idle lower half. The rising register takes
-  // the word that s7 loads on the same edge. While the gate is shut, s6 and s7 are both empty, so the two agree.
+  // the word that s7 loads on the same edge. While the s7 gate is shut, s6 and s7 are both empty, so the two agree.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stub_rise_q <= '0;
