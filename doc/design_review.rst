@@ -186,7 +186,8 @@ them identical in all 14 runs. No layout of these changes has been built yet, so
      - medium
      - Kept, to be measured: ``hit_clk`` insertion, hold buffers on ``hit_data`` and partial-load power against
        release 1.0. If the buffers eat the saving, five falling-edge slot gates go straight on the link clock
-     - open: the first routed run of these changes
+     - power-8: 485 and 564 hold cells on the link inputs in two layouts, against 527 in release 1.0, and
+       partial-load power below release 1.0's in both
    * - D2
      - The gate of its own for the read index adds a gate beside the root with its own branch to the link
        receiver: three more gate clock edges a crossing and a branch of about 1 mm at full and partial load,
@@ -201,7 +202,7 @@ them identical in all 14 runs. No layout of these changes has been built yet, so
        gates, it is about 17 fewer
      - low
      - The figure of 17 is the one to check in the routed account
-     - open: the first routed run of these changes
+     - power-8: about 21 flop edges fewer, 16 with the slot gates' clock pins
    * - D4
      - The new staging rules and the new S7 term of the stub selector gate have no mutant in the enable-rule
        self-test
@@ -243,3 +244,70 @@ them identical in all 14 runs. No layout of these changes has been built yet, so
      -
      -
      - bench, enable rules and the reviewers' comparison runs; scan shift open until a layout is built
+
+Review of the stage gates
+-------------------------
+
+The root gates of the hit-map builder, the coincidence array and the stub selector were split in two, one for each
+stage, so that a bank gate below them is clocked once a crossing instead of twice. A reviewer with no part in the
+change worked it through before any layout was built. The bench, the enable rules and their self-test passed on
+it, synthesis kept all six gates, and a monitor bound to the unit clocks counted each clock's edges by phase over
+the idle, partial-load, full-load, random, reset, resync and BIST runs on the change and on its parent: every
+stage gate opened exactly where the old unit gate did at that phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The three more root gates add nine gate clock edges a crossing on the free-running root in every workload,
+       idle included, while the saving comes only in non-empty crossings. Idle was at 14.8% of full load in
+       release 1.0
+     - medium
+     - Take the change only if the routed idle figure stays under 15%; otherwise leave the stub selector unsplit
+     - power-8: idle 13.7%, partial 54.7% against 55.7% without the split
+   * - S2
+     - Each unit now sends two enables to the root gates, which switch four times a non-empty crossing instead
+       of twice
+     - low
+     - None in the RTL
+     - power-8: the saving stands with it
+   * - S3
+     - The two gates of a pair move to nearly the same point beside the root, so their banks may be placed on
+       each other and spread by legalization
+     - low
+     - Offset the second bank if the banks are found spread
+     - power-8: the banks' mean distance to their gate is 26 to 35 um, against 30 to 42 um before
+   * - S4
+     - Five stage registers have an enable equal to their stage gate's, so their inferred gates save nothing
+     - low
+     - None; they keep each root net ending at its bank
+     -
+   * - S5
+     - The gating tables of the specification and three comments named the old gates
+     - low
+     - The tables list the six stage gates
+     - the specification (Power and clock gating), as changed
+   * - S6
+     - Three RTL assertions on gated clocks are checked only while their unit is clocked, as before the split
+     - low
+     - None in this release
+     - open
+   * - S7
+     - The self-test had no mutant for the hit-map and coincidence stage gates
+     - low
+     - Mutants that force the S3 hit-map and S4 coincidence gates open
+     - ``make enable-rules-selftest``: all 12 mutants caught
+   * - S8
+     - Cases worked without a fault: idle, partial and full load, the crossing after a non-empty one and
+       back-to-back crossings, the union of each pair against the old enable, reset entry and release, resync,
+       scan (all six gates pass each of 155 test-mode edges), BIST, and the enable paths between the two gates of
+       a pair
+     -
+     -
+     - bench, enable rules, the reviewer's edge counts; the paths by the sign-off run

@@ -219,3 +219,13 @@ cause, fix and figures.
      -
      - partial 53.2% to 53.9%, idle 9.8% to 11.0%, placed
      - power-7
+   * - power-8
+     - 8ab2e0f and 3f91fa3
+     - routed netlists of the release 1.1 changes, without and with the stage gates
+     - +0.81, +0.30
+     -
+     -
+     -
+     - 0
+     - partial 55.7% of 15.48 mW and 54.7% of 15.17 mW, idle 13.9% and 13.7%
+     - power-8
