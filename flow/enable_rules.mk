@@ -58,7 +58,7 @@ enable-rules: | rules-tools
 	echo "enable rules: all $$(wc -l < $(RULES_DIR)/design/runs) bench runs passed"
 
 # mutants that break a stated rule, each with the one RTL file it changes and the bench run that shows it
-RULES_MUTANTS := 28:stub_selector:partial_load 92:latency_ring:derandomizer_full 94:latency_ring:partial_load \
+RULES_MUTANTS := 21:coincidence_array:idle 28:stub_selector:partial_load 92:latency_ring:derandomizer_full 94:latency_ring:partial_load \
   96:latency_ring:partial_load 104:memory_bist:bist 105:memory_bist:partial_load 113:stub_selector:partial_load \
   s7_term:stub_selector:partial_load stage_gate:link_receiver:idle stage_slot:link_receiver:partial_load \
   hit_map_s3:hit_map_builder:idle coincidence_s4:coincidence_array:idle
