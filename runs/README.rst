@@ -229,3 +229,13 @@ cause, fix and figures.
      - 0
      - partial 55.7% of 15.48 mW and 54.7% of 15.17 mW, idle 13.9% and 13.7%
      - power-8
+   * - power-9
+     - c46e4ed with the patches in ``runs/power-9/``
+     - where partial load's excess lies; smaller tree buffers, masked FIFO slot flags (neither taken)
+     - +0.77, +0.71
+     -
+     -
+     -
+     - 0
+     - partial 56.0% of 15.70 mW and 53.9% of 15.06 mW, idle 15.0% and 13.8%
+     - power-9
