@@ -95,6 +95,9 @@ export CTS_LINK_PORT = hit_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCKED_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
+# Sign-off extracts the slow corner with the kit's rules and 12% more capacitance, and read the longest
+# stub selector paths 0.37 ns worse than the flow's own extraction, so setup is repaired to 0.4 ns.
+export SETUP_SLACK_MARGIN = 0.4
 
 # routing
 # The signal layers are about 13% used, so the global router keeps a reserve for pin access on the
