@@ -131,6 +131,7 @@ include flow/ir_map.mk
 include flow/views.mk
 include flow/floorplan_picture.mk
 include flow/pinout.mk
+include flow/interface_slack.mk
 
 # the whole sign-off, from the sources to the GDS
 # The own checks of the final netlist and layout run first. The sign-off command's verdict decides the

@@ -1,0 +1,29 @@
+# worst slack of each interface, for the integration notes
+#   make interface-slack SLACK_RUN=build/signoff/whole
+.PHONY: interface-slack
+
+SLACK_RUN ?= $(SIGNOFF_RUN)
+SLACK_DIR = build/interface_slack
+SLACK_CASES = func:slow func:typ func:fast shift:slow shift:typ shift:fast
+slack_corner = $(word 2,$(subst :, ,$(1)))
+slack_mode = $(word 1,$(subst :, ,$(1)))
+slack_spef = $(firstword $(wildcard $(SLACK_RUN)/parasitics/$(1)_*.spef))
+
+$(SLACK_DIR)/%.txt:
+	mkdir -p $(@D)
+	@spef="$(call slack_spef,$(call slack_corner,$(subst -,:,$*)))"; test -n "$$spef" \
+	  || { echo "interface-slack: no $(call slack_corner,$(subst -,:,$*)) parasitics in $(SLACK_RUN)" >&2; exit 1; }; \
+	SLACK_LIBS="$(FINISH_LIBS_$(call slack_corner,$(subst -,:,$*)))" SLACK_ODB=$(SLACK_RUN)/layout/final.odb SLACK_SPEF=$$spef \
+	  SLACK_SDC=constraints/$(call slack_mode,$(subst -,:,$*)).sdc SLACK_MODE=$(call slack_mode,$(subst -,:,$*)) \
+	  SLACK_CORNER=$(call slack_corner,$(subst -,:,$*)) \
+	  $(FINISH_TIMER) -exit -no_init -threads 2 flow/interface_slack.tcl > $(SLACK_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(SLACK_DIR)/$*.log; exit 1; }
+	grep '^SLACK' $(SLACK_DIR)/$*.log > $@
+	test $$(wc -l < $@) -ge 3
+
+interface-slack:
+	rm -f $(SLACK_DIR)/*.txt
+	$(MAKE) --no-print-directory -j 6 $(foreach case,$(SLACK_CASES),$(SLACK_DIR)/$(subst :,-,$(case)).txt)
+	@printf 'mode\tcorner\tinterface\tsetup_ns\thold_ns\n' > $(SLACK_DIR)/table.tsv
+	@cat $(foreach case,$(SLACK_CASES),$(SLACK_DIR)/$(subst :,-,$(case)).txt) | cut -f2- >> $(SLACK_DIR)/table.tsv
+	@column -t -s '	' $(SLACK_DIR)/table.tsv

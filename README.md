@@ -107,6 +107,7 @@ input and must fail there.
 | `make clock-check` | gated-flop share and `clk` insertion from the routed database |
 | `make bist-final` | BIST on all six macros in simulation of the final netlist |
 | `make ir-map` | `doc/ir_map_vdd.png` and `doc/ir_map_vss.png` from the sign-off run's drop data |
+| `make interface-slack` | worst setup and hold slack of each interface, mode and corner, from a sign-off run's layout and parasitics (`SLACK_RUN=`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
 | `make signoff` | everything above from the sources, then the whole sign-off run and the IR maps |
 | `make picture` | `doc/layout.png` |
