@@ -234,7 +234,7 @@ them identical in all 14 runs. No layout of these changes has been built yet, so
      - low
      - Setup from S7 to the macro data at the slow corner and address hold at the fast corner to be read in the
        first routed run
-     - open: the first routed run of these changes
+     - signoff-6 and signoff-7: no miss on these paths
    * - D9
      - Cases worked without a fault: idle, partial and full load, the crossing after a non-empty one, the
        falling-edge gate's enable timing, reset entry and release, BIST, S7 held through the phase 2 write in
@@ -310,4 +310,13 @@ stage gate opened exactly where the old unit gate did at that phase.
        a pair
      -
      -
-     - bench, enable rules, the reviewer's edge counts; the paths by the sign-off run
+     - bench, enable rules, the reviewer's edge counts
+   * - S9
+     - Found after the review, by the first sign-off run of the change: S6 and S7 now hang on root gates with
+       branches of their own, and on the longest paths from the rank registers to the stub registers the capture
+       clock came 0.46 ns before the launch clock. Setup missed by 0.094 ns at the slow corner
+     - high
+     - The flow repairs setup to a margin of 0.4 ns, which covers the difference between its own extraction and
+       sign-off's at the slow corner. A shared buffer in front of each pair of stage gates was tried and made
+       another path worse
+     - signoff-6 (the miss), signoff-7 (setup passes)
