@@ -161,9 +161,10 @@ although they carry no data there.
 Sign-off figures
 ----------------
 
-The figures are those of the whole sign-off run signoff-5 on the final layout of commit a9b66df, and of the own
-checks made on the same layout with it. Slack is the worst over the three corners, and the corner is named.
-A later run replaces this table.
+The figures are those of the whole sign-off run signoff-7 on the final layout of commit cd2b330 (release 1.1),
+and of the own checks made on the same layout with it. The slack of each interface is the worst over the three
+corners, with the corner named, as ``make interface-slack`` reads it from that run's layout and parasitics. A later
+run replaces this table.
 
 .. list-table::
    :header-rows: 1
@@ -171,52 +172,52 @@ A later run replaces this table.
 
    * - Item
      - Limit
-     - signoff-5, layout a9b66df
+     - signoff-7, layout cd2b330
    * - hit link inputs
      - 0
-     - setup +0.825 ns (slow), hold +0.264 ns (fast)
+     - setup +0.261 ns (slow), hold +0.309 ns (fast)
    * - stub lines
      - 0
-     - setup +1.341 ns (slow), hold +2.771 ns (slow)
+     - setup +1.958 ns (slow), hold +2.368 ns (slow)
    * - readout lines
      - 0
-     - setup +1.411 ns (slow), hold +2.696 ns (slow)
+     - setup +1.829 ns (slow), hold +2.405 ns (slow)
    * - ring inputs
      - 0
-     - setup +46.204 ns (slow), hold +0.859 ns (fast)
+     - setup +46.781 ns (slow), hold +0.628 ns (fast)
    * - ring output
      - 0
-     - setup +40.761 ns (slow), hold +2.896 ns (fast)
+     - setup +40.829 ns (slow), hold +2.882 ns (fast)
    * - reset paths from ``rst_n`` and ``ring_rst_n``
      - 0
-     - +2.212 ns and +2.622 ns (slow)
+     - +3.054 ns and +3.571 ns (slow)
    * - tester inputs, shift mode
      - 0
-     - setup +8.058 ns (slow), hold +0.102 ns (fast)
+     - setup +8.765 ns (slow), hold +0.092 ns (fast)
    * - tester outputs, shift mode
      - 0
-     - setup +6.341 ns (slow, ``ro_data``), hold +2.322 ns (fast)
+     - setup +6.461 ns (slow), hold +2.326 ns (fast)
    * - worst path of the chip, every mode
      - 0
-     - setup +0.825 ns (func and bist, slow), hold +0.074 ns (func and shift, fast)
+     - setup +0.261 ns (func and bist, slow), hold +0.058 ns (func and shift, fast)
    * - ``clk`` insertion delay from the pad, slow corner
      - 3.5 ns
-     - 2.900 ns (``make clock-check``)
+     - 2.876 ns (``make clock-check``)
    * - mean clock arrival at the registers, slow corner
      -
-     - ``clk`` 2.565 ns, ``hit_clk`` 1.775 ns, ``ring_clk`` 1.516 ns
+     - ``clk`` 2.538 ns, ``hit_clk`` 1.848 ns, ``ring_clk`` 1.521 ns
    * - clock skew over the port registers, slow corner
      - ``clk`` 0.5 ns, ``hit_clk`` 0.75 ns, ``ring_clk`` 3 ns
-     - 0.207 ns, 0.417 ns, 0.043 ns
+     - within the limits (the sign-off run's clocks item, 27 of 27); the figures were not read out for this run
    * - power of the full-load run
      -
-     - 44.5 mW, of which 28.3 mW in the pads and 0.8 mW in the macros
-   * - workload power, routed netlist, standard cells (run power-5)
+     - 43.7 mW, of which 28.2 mW in the pads and 0.8 mW in the macros
+   * - workload power, routed netlist, standard cells (own checks of signoff-7)
      - partial load 50%, idle 15% of full load
-     - partial load 56.6%, idle 14.8% of 15.80 mW
-   * - static IR drop at full load, 16.2 mW fed to the grid
+     - partial load 55.1%, idle 14.1% of 15.04 mW
+   * - static IR drop at full load, 15.5 mW fed to the grid
      - 1.6% per rail (2% at 1.25 times)
-     - ``VDD`` 4.76 mV (0.40%), ``VSS`` 5.19 mV (0.43%); 0.54% at 1.25 times
+     - ``VDD`` 4.51 mV (0.38%), ``VSS`` 5.01 mV (0.42%); 0.52% at 1.25 times
    * - scan shift, final netlist
      - 18 chains
      - 18 of 18 chains pass (``make scan-shift``)
@@ -228,7 +229,7 @@ A later run replaces this table.
      - 12 of 12 pass their check (``make views-check``)
    * - DRC and LVS, with seal ring and fill
      - clean
-     - DRC 3 of 3, LVS 23 of 23, the kit's extra DRC rules run apart (see Known limits and open items)
+     - DRC 3 of 3, LVS 23 of 23, the kit's extra DRC rules not run on this GDS (see Known limits and open items)
 
 The power table (Workload power, written by ``make power-doc``) gives the power of each workload, standard
 cells, macros and pads apart, and the ratios. The static drop maps of both core rails follow, drawn by
@@ -361,19 +362,22 @@ back.
 Known limits and open items
 ---------------------------
 
-The run signoff-5 on the layout of commit a9b66df ends with SIGNOFF PASS, but the following stand open or were
+The run signoff-7 on the layout of commit cd2b330 ends with SIGNOFF PASS, but the following stand open or were
 not checked.
 
-* Partial-load power misses the specification's ratio: 56.6% of full load against 50% (run record power-5). Every
-  workload carries a floor of 14.8% of full load in the tree above the clock gates, the output stages, the link
-  receiver's read side and the phase counter, and above that floor partial load takes 49% of full load's power.
-  The target is listed open with the sign-off configuration. Idle power meets its limit (14.8% against 15%).
-* In idle the pads take 37.2 mW, more than at full load (31.6 mW; power table of run power-5). An empty crossing
+* Partial-load power misses the specification's ratio: 55.1% of full load against 50% (15.04 mW full load, own
+  checks of signoff-7; 56.6% in release 1.0). Every workload pays a floor of about 2.1 mW in the clock tree above
+  the gates, the stub output stage and the free-running control, and above that floor partial load takes 47% of
+  full load's power for 30% of its hits, since the link receiver's inputs switch with the data and the latency
+  ring writes at every non-empty crossing (run records power-8 and power-9). The target is listed open with the
+  sign-off configuration. Idle power meets its limit (14.1% against 15%).
+* In idle the pads take 37.2 mW, more than at full load (31.6 mW; power table of the own checks of signoff-7). An empty crossing
   sends the empty stub word 36'hFF0FF0FF0, one half at each ``out_clk`` edge, and its two halves differ on 12 of
   the 18 ``stub_data`` lines, so those lines change at every edge. The idle state is what the module's cooling is
   sized for. The empty stub code is part of the function (Watton-SF specification) and stays as it is.
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the
-  final GDS (``make drc-extra``, run record drc-extra-1). On the release GDS they passed in 4 h 46 min. The 926
+  final GDS (``make drc-extra``, run record drc-extra-1). On the release 1.0 GDS they passed in 4 h 46 min.
+  They were not run on the release 1.1 GDS. The 926
   markers where a bond pad meets its pad cell are noted and not counted.
 * DRC and LVS treat the SRAM macros, pad cells, corner and filler cells and bond pads as black boxes.
 * The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, the ``VDD``
@@ -388,8 +392,8 @@ not checked.
 * No test patterns and no fault coverage exist for the scan chains. Scan is checked by shifting a pattern through
   every chain in simulation of the final netlist, and the chain order is not among the hand-off views.
 * The antenna check skips the inputs of the bond pads and of the output pad cells, whose LEF gives no gate area.
-  The kit's own antenna deck, which traces the nets in the GDS, found no marker on the release GDS (run record
-  drc-extra-1).
+  The kit's own antenna deck, which traces the nets in the GDS, found no marker on the release 1.0 GDS (run record
+  drc-extra-1), and was not run on the release 1.1 GDS.
   The router's checker skips some enclosure rules of the LEF, and holds nets with a non-default rule to the LEF's
   spacing rather than to that rule's.
 * The 22 pad pins that face the board have their load held to the range of their delay tables, and their slew is

@@ -239,3 +239,23 @@ cause, fix and figures.
      - 0
      - partial 56.0% of 15.70 mW and 53.9% of 15.06 mW, idle 15.0% and 13.8%
      - power-9
+   * - signoff-6
+     - c46e4ed, 6ab8758 (bench)
+     - whole sign-off run of the release 1.1 changes, SIGNOFF FAIL on setup
+     - -0.094
+     - -0.18
+     - +0.059 fast
+     - 0
+     - pass
+     - 844,230 um2
+     - signoff-6
+   * - signoff-7
+     - cd2b330, 6ab8758 (bench)
+     - whole sign-off run with setup repaired to 0.4 ns, SIGNOFF PASS, partial-load ratio open
+     - +0.261
+     - 0.00
+     - +0.058 fast
+     - 0
+     - pass
+     - 842,248 um2
+     - signoff-7

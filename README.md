@@ -15,65 +15,60 @@ routed layout is in `doc/layout.png` (`make picture`).*
 
 ## Status
 
-The last whole sign-off run, signoff-5, ends **SIGNOFF PASS** (29 checks, the pad-limited outline among its goals)
-on the final GDS with seal ring and fill of the layout of commit a9b66df. The kit's extra DRC rules are left out
-of it, as at a release, and run on their own on the same GDS (`make drc-extra`, run record drc-extra-1). One target
-that the command does not measure misses: partial-load power is 56.6% of full load against 50%, after three
-attempts, and stands in `signoff/pending` with its cause. The design is therefore not signed off. Release 1.0 is commit 2d27881
-(tag `v1.0`): `make signoff` from a clean checkout of it gave SIGNOFF PASS and every own check but that ratio
-(run record release-1.0). That run rebuilt every level from the sources and gave each figure of the table below
-again. The table names the run and commit in which each figure was first recorded, and the run records are in
-[runs/](runs/README.rst).
+The last whole sign-off run, signoff-7, ends **SIGNOFF PASS** (29 checks, the pad-limited outline among its goals)
+on the final GDS with seal ring and fill of the layout of commit cd2b330, the release 1.1 design. The kit's extra
+DRC rules are left out of it, as at a release; they passed on the release 1.0 GDS (run record drc-extra-1) and were
+not run on the release 1.1 GDS. One target that the command does not measure misses: partial-load power is 55.1%
+of full load against 50%, and stands in `signoff/pending` with its cause. The design is therefore not signed off.
+RELEASE_LINE The table names the run and commit of each figure, and the run records are in [runs/](runs/README.rst).
 
-The RTL was frozen at commit 9442ead. Since then it has changed only for power, each change in its own commit
-that names the power record it answers (power-2 to power-5): the link receiver gated by slot, the region logic
-reading the phase only while its unit gate is open, gates of their own for the two SRAM rows, and the readout
-stage loading only where a line changes.
-
-After release 1.0 the power script also accounts for power by unit, register and repair buffer (run record
-power-6), and five RTL changes for partial-load power followed, each reviewed before any layout (Watton-SF design
-review, Review of the clock structure for release 1.1): the staging register gated by slot, the stub selector
-without its S7 valid flag, the ring address held without an access, the record and derandomizer registers reading
-the phase only while their gates are open, and the ring write taking its stubs from S7. Their placed estimates are
-in power-7. No layout or sign-off run of them exists yet, so every figure in the table below is still that of
-the release 1.0 layout, and the RTL at the head of main is not signed off. At the head, `make ci` passes; the
-mutant draw of the new RTL meets both bars, and its survivors are 11, 28, 91, 93, 94, 95 and 112 (the draw's
-numbers follow the RTL, so they differ from those of signoff-5).
+Release 1.0 is commit 2d27881 (tag `v1.0`), at 56.6%, and stays buildable from that commit. Release 1.1 is a power
+recovery of release 1.0 with the function unchanged and the testbench of commit 6ab8758 unchanged. The power script
+accounts for power by unit, register and repair buffer (power-6), and six RTL changes followed, each reviewed
+before any layout (Watton-SF design review, Review of the clock structure for release 1.1 and Review of the stage
+gates): the staging register gated by slot, the stub selector without its S7 valid flag, the ring address held
+without an access, the record and derandomizer registers reading the phase only while their gates are open, the
+ring write taking its stubs from S7, and the root gates of the hit map, coincidence array and stub selector split
+by stage. Together they took partial load from 56.6% to 54.7% and full load from 15.80 to 15.17 mW (power-8).
+The first sign-off run of them missed setup by 0.094 ns on the paths between the two stub selector stages
+(signoff-6), so the flow now repairs setup to a margin of 0.4 ns, and that layout gives 55.1% of 15.04 mW. Two more
+changes were measured and not taken (power-9), which also shows where the rest of the excess lies.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | 0 | +0.825 ns (func and bist), +6.341 ns (shift) | signoff-5 | a9b66df |
-| Hold, every mode and corner | 0 | +0.074 ns (func and shift, fast corner) | signoff-5 | a9b66df |
-| Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | signoff-5 bench | 6ab8758 |
-| Hit-to-stub latency | at most 24 clocks, identical every crossing | 14.1 to 16.8 clocks over the runs, identical every crossing within a run | signoff-5 bench | 6ab8758 |
-| Flops behind clock gates | at least 90% | 97.9%, routed database | `make clock-check` | a9b66df |
-| `clk` insertion delay from the pad | at most 3.5 ns | 2.900 ns, slow corner, routed and extracted | `make clock-check` | a9b66df |
-| Idle power | at most 15% of full load | 14.8% (2.34 of 15.80 mW), routed netlist, extracted | power-5 | a9b66df |
-| Partial-load power | at most 50% of full load | **56.6%** (8.94 of 15.80 mW) | power-5 | a9b66df |
-| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | signoff-5 bench | 6ab8758 |
-| Static IR drop per core rail | 2% at 1.25 times full load | 0.54% (VSS, 5.19 mV at 16.2 mW, times 1.25), maps in `doc/ir_map_*.png` | signoff-5 | a9b66df |
-| BIST on all six macros, final netlist | all pass | 6 of 6 pass, both BIST runs of the bench | `make bist-final` | a9b66df |
-| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 | `make scan-shift` | a9b66df |
-| Four-state reset check, final netlist | no control output unknown | 22 of 22 outputs known | `make reset-check` | a9b66df |
-| DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | signoff-5 | a9b66df |
-| Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | signoff-5 | a9b66df |
-| Size | about 32,000 cells | 38,242 logic cells | signoff-5 | a9b66df |
+| Setup, every mode, slow corner, 5% OCV | 0 | +0.261 ns (func and bist), +6.461 ns (shift) | signoff-7 | cd2b330 |
+| Hold, every mode and corner | 0 | +0.058 ns (func and shift, fast corner) | signoff-7 | cd2b330 |
+| Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | signoff-7 bench | 6ab8758 (bench), cd2b330 |
+| Hit-to-stub latency | at most 24 clocks, identical every crossing | 14.1 to 16.8 clocks over the runs, identical every crossing within a run | signoff-7 bench | 6ab8758 (bench), cd2b330 |
+| Flops behind clock gates | at least 90% | 97.9%, routed database | `make clock-check` in signoff-7 | cd2b330 |
+| `clk` insertion delay from the pad | at most 3.5 ns | 2.876 ns, slow corner, routed and extracted | `make clock-check` in signoff-7 | cd2b330 |
+| Idle power | at most 15% of full load | 14.1% (2.12 of 15.04 mW), routed netlist, extracted | `make power-routed` in signoff-7 | cd2b330 |
+| Partial-load power | at most 50% of full load | **55.1%** (8.28 of 15.04 mW) | `make power-routed` in signoff-7 | cd2b330 |
+| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | signoff-7 bench | 6ab8758 (bench), cd2b330 |
+| Static IR drop per core rail | 2% at 1.25 times full load | 0.52% (VSS, 5.01 mV at 15.5 mW, times 1.25), maps in `doc/ir_map_*.png` | signoff-7 | cd2b330 |
+| BIST on all six macros, final netlist | all pass | 6 of 6 pass, both BIST runs of the bench | `make bist-final` in signoff-7 | cd2b330 |
+| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 | `make scan-shift` in signoff-7 | cd2b330 |
+| Four-state reset check, final netlist | no control output unknown | 22 of 22 outputs known | `make reset-check` in signoff-7 | cd2b330 |
+| DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | signoff-7 | cd2b330 |
+| Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | signoff-7 | cd2b330 |
+| Size | about 32,000 cells | 38,106 logic cells | signoff-7 | cd2b330 |
 
 The hand-off items are the GDS and the views of `make views`, the pinout table `doc/pinout.rst` (`make pinout`),
 the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR maps and the integration notes
 `doc/integration.rst`. The integration notes list every known limit in plain words. The main ones:
 
-- Partial-load power, as above (run records power-3 to power-5).
-- The mutant bars pass (28 of 30 and 16 of 20 in signoff-5 and in the function run of mutants-2), but four control
+- Partial-load power, as above (run records power-3 to power-9).
+- The mutant bars pass (in signoff-7 as in signoff-5 and the function run of mutants-2), but four control
   mutants are set aside only by the command's proofs. Their changes, like the four power-only survivors, reach no
   pin, and the sign-off bench reads only pins, so the command's bar rests on those proofs finishing. The project's
   own check `make enable-rules` (in CI) binds the specification's enable rules (Power and clock gating) into the
-  RTL and catches seven of these mutants in simulation. Survivor 91 is not caught, because its extra loads write
+  RTL, and its self-test catches 13 mutants in simulation, seven of these among them and survivor 21 of the draw
+  since the stage gates (the S5 coincidence gate's term stuck at 1). Survivor 91 is not caught, because its extra loads write
   zeros over zeros and its enable has no signal of its own (run record mutants-2).
 - The drop analysis feeds each core rail at its single pin in the DEF, on the west pads, so its figures are
   pessimistic. The LEF view has a pin on every supply bond pad.
-- The kit's extra DRC rules are not part of the whole run. Run apart on the release GDS, they passed with no
-  counted marker in 4 h 46 min (run record drc-extra-1).
+- The kit's extra DRC rules are not part of the whole run. Run apart on the release 1.0 GDS, they passed with no
+  counted marker in 4 h 46 min (run record drc-extra-1). They were not run on the release 1.1 GDS.
 
 The pad-limited outline is 2,480 um square: 23 pads of 80 um at minimum pitch on the west, south and east sides
 between 180 um corner cells, with 70 um bond pads and a 70 um seal-ring margin. The supply pads of those three
