@@ -259,3 +259,13 @@ cause, fix and figures.
      - pass
      - 842,248 um2
      - signoff-7
+   * - release-1.1
+     - bb9d502
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, partial-load ratio open
+     - +0.261
+     - 0.00
+     - +0.058 fast
+     - 0
+     - pass
+     - 842,248 um2
+     - release-1.1

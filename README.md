@@ -20,9 +20,12 @@ on the final GDS with seal ring and fill of the layout of commit cd2b330, the re
 DRC rules are left out of it, as at a release; they passed on the release 1.0 GDS (run record drc-extra-1) and were
 not run on the release 1.1 GDS. One target that the command does not measure misses: partial-load power is 55.1%
 of full load against 50%, and stands in `signoff/pending` with its cause. The design is therefore not signed off.
-RELEASE_LINE The table names the run and commit of each figure, and the run records are in [runs/](runs/README.rst).
+Release 1.1 is commit bb9d502 (tag `v1.1`): `make signoff` from a clean checkout of it gave SIGNOFF PASS and every
+own check but that ratio, with the figures of signoff-7 again (run record release-1.1). The table names the run and commit of each figure, and the run records are in [runs/](runs/README.rst).
 
-Release 1.0 is commit 2d27881 (tag `v1.0`), at 56.6%, and stays buildable from that commit. Release 1.1 is a power
+Release 1.0 is commit 2d27881 (tag `v1.0`), at 56.6%, and stays buildable from that commit. The RTL was frozen at
+commit 9442ead, and since then it has changed only for power, each change in its own commit that names the power
+record it answers. Release 1.1 is a power
 recovery of release 1.0 with the function unchanged and the testbench of commit 6ab8758 unchanged. The power script
 accounts for power by unit, register and repair buffer (power-6), and six RTL changes followed, each reviewed
 before any layout (Watton-SF design review, Review of the clock structure for release 1.1 and Review of the stage
