@@ -164,8 +164,9 @@ Stub output
 
 Each crossing gives one stub word of three stubs. A stub is an 8-bit seed position and a 4-bit bend, written
 ``{position, bend}``. The bend is the signed offset (two's complement) from the seed position to the nearest
-correlation hit, correlation minus seed. An empty stub is position 255 and bend 0. Stubs are sent lowest seed
-position first, and empty stubs come last.
+correlation hit, correlation minus seed. An empty stub has position 255. Its bend is 0 in release 1.1 and 4'hF
+from release 1.2 (see Revisions). A seed position runs from 0 to 253, so a receiver must tell an empty stub by its
+position alone and ignore its bend. Stubs are sent lowest seed position first, and empty stubs come last.
 
 The stub word is ``{stub 0, stub 1, stub 2}``, 36 bits. Its upper 18 bits are sampled on the rising ``out_clk``
 edge and its lower 18 bits on the following falling edge.
@@ -247,7 +248,8 @@ lines are 0. The next queued event follows the previous one with no gap.
    * - [79:0]
      - record: its ten centroids as received, seed 0 to 3 then correlation 0 to 5, seed 0 in [79:72]
 
-An empty crossing's record has the crossing ID, three empty stubs (each 12'hFF0) and ten centroids of 255. A
+An empty crossing's record has the crossing ID, three empty stubs (each 12'hFF0 in release 1.1 and 12'hFFF from
+release 1.2) and ten centroids of 255. A
 non-empty crossing keeps its centroids as received, 254 included.
 
 Crossing IDs
@@ -376,8 +378,8 @@ Resets
      - reset at once. Discards words after release (see below)
      - not affected
    * - Core pipeline, crossing counter, slot pointer, occupancy map, derandomizer, readout, BIST, status
-     - reset at once. ``stub_data`` holds 18'h30FF0, the lower half of the empty stub word, and ``ro_data``
-       holds 0
+     - reset at once. ``stub_data`` holds the lower half of the empty stub word (18'h30FF0 in release 1.1,
+       18'h3FFFF from release 1.2), and ``ro_data`` holds 0
      - not affected
    * - Core's configuration copy
      - kept. Takes a new configuration from the ring at once while ``rst_n`` is low
@@ -463,3 +465,36 @@ With ``test_mode`` at 1 every flop is clocked from ``clk``, every clock gate is 
 bypassed so that ``rst_n`` and ``ring_rst_n`` act directly, and ``out_clk`` is held low. ``stub_data[17:0]``
 then shows the last flop of each of the 18 scan chains, and with ``scan_en`` at 1 the chains shift from
 ``hit_data[17:0]`` to ``stub_data[17:0]`` at up to 20 MHz.
+
+Revisions
+---------
+
+Release 1.2 is an ECO of release 1.1 that changes the empty stub code and nothing else. The empty stub word is
+sent wherever no stub was found, in every crossing while the link receiver is not running, and while ``rst_n`` is
+low. In release 1.1 its two halves differ on 12 of the 18 ``stub_data`` lines, so those lines change at every
+``out_clk`` edge between fills. From release 1.2 both halves are all ones, and the lines hold still.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Empty stub ``{position, bend}``
+     - 12'hFF0
+     - 12'hFFF
+   * - Empty stub word
+     - 36'hFF0FF0FF0
+     - 36'hFFFFFFFFF
+   * - ``stub_data`` while ``rst_n`` is low
+     - 18'h30FF0
+     - 18'h3FFFF
+   * - ``stub_data`` lines that change at each ``out_clk`` edge between empty crossings
+     - 12
+     - none
+   * - Each empty stub in bits [115:80] of an event
+     - 12'hFF0
+     - 12'hFFF
+
+Pins, timing, the register ring, resets, BIST and test mode are the same in both releases.

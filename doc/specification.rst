@@ -202,8 +202,10 @@ Stub selector
 -------------
 
 The found bits are ranked from position 0 upward. S6 holds for each position whether it is the first, second or
-third found position. S7 encodes the three positions and selects their bends, and fills unused stubs with
-position 255 and bend 0. Each stub line is driven by the exclusive OR of a rising-edge and a falling-edge
+third found position. S7 encodes the three positions and selects their bends, and fills unused stubs with the
+empty stub, position 255. Its bend is 0 in release 1.1 and 4'hF from release 1.2, so that the empty stub word is
+all ones and its two halves are equal (Watton-SF interface, Revisions). A receiver keys on position 255 alone,
+since a found position is at most 253. Each stub line is driven by the exclusive OR of a rising-edge and a falling-edge
 register, so that exactly one register changes at each output edge and the line is free of glitches.
 
 Latency
