@@ -132,6 +132,8 @@ include flow/views.mk
 include flow/floorplan_picture.mk
 include flow/pinout.mk
 include flow/interface_slack.mk
+include flow/eco.mk
+include flow/eco_bench.mk
 
 # the whole sign-off, from the sources to the GDS
 # The own checks of the final netlist and layout run first. The sign-off command's verdict decides the

@@ -1,7 +1,10 @@
 include tools/tools.mk
 
-RULES_DIR := build/enable_rules
-RULES_CHECKER := tb/enable_rules.sv
+RULES_DIR ?= build/enable_rules
+RULES_CHECKER ?= tb/enable_rules.sv
+# the design file and the RTL folder that the mutants change, another pair for the ECO's patched copy
+RULES_DESIGN ?= design.json
+RULES_RTL ?= rtl
 RULES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RULES_MODELS := $(RULES_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(RULES_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(RULES_KIT)/sg13g2_io/verilog/sg13g2_io.v \
@@ -20,23 +23,23 @@ define RULES_LISTS
 import json, os, sys
 folder = sys.argv[1]
 swaps = dict(pair.split("=", 1) for pair in sys.argv[2:])
-design = json.load(open("design.json"))
+design = json.load(open(os.environ["RULES_DESIGN"]))
 bench = design["bench"]
 models = os.environ["RULES_MODELS"].split()
 files = models + [swaps.pop(name, name) for name in design["files"]] + bench["files"] + [os.environ["RULES_CHECKER"]]
 if swaps:
-    sys.exit("not in the RTL of design.json: " + " ".join(swaps))
+    sys.exit("not in the RTL of the design file: " + " ".join(swaps))
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:
     sys.exit("missing: " + " ".join(missing))
 runs = bench["plusargs"]
 if not runs or any(not run.startswith("+test=") for run in runs):
-    sys.exit("bench runs of design.json are not all +test=NAME: " + " ".join(runs))
+    sys.exit("bench runs of the design file are not all +test=NAME: " + " ".join(runs))
 open(os.path.join(folder, "files.f"), "w").write("".join(os.path.abspath(name) + "\n" for name in files))
 open(os.path.join(folder, "top"), "w").write(bench["top"] + "\n")
 open(os.path.join(folder, "runs"), "w").write("".join(run + "\n" for run in runs))
 endef
-export RULES_LISTS RULES_MODELS RULES_CHECKER
+export RULES_LISTS RULES_MODELS RULES_CHECKER RULES_DESIGN
 
 # every bench run with the checker bound in: BENCH PASS, no rule broken and no other assertion failed
 enable-rules: | rules-tools
@@ -74,14 +77,14 @@ enable-rules-selftest: | rules-tools
 	rm -rf $(RULES_DIR)/unmatched $(addprefix $(RULES_DIR)/mutant_,$(foreach mutant,$(RULES_MUTANTS),$(word 1,$(subst :, ,$(mutant)))))
 	mkdir -p $(RULES_DIR)/unmatched
 	echo 's/^no line of the RTL reads this$$//' > $(RULES_DIR)/unmatched/unmatched.sed
-	! { $(call rules_patch,$(RULES_DIR)/unmatched/unmatched.sed,rtl/latency_ring.sv,$(RULES_DIR)/unmatched/latency_ring.sv); } 2> $(RULES_DIR)/unmatched/patch.log
+	! { $(call rules_patch,$(RULES_DIR)/unmatched/unmatched.sed,$(RULES_RTL)/latency_ring.sv,$(RULES_DIR)/unmatched/latency_ring.sv); } 2> $(RULES_DIR)/unmatched/patch.log
 	grep -q 'changes nothing' $(RULES_DIR)/unmatched/patch.log
 	@echo "a script that matches nothing is refused"
 	@missed=""; for mutant in $(RULES_MUTANTS); do \
 	  IFS=: read -r number unit run <<< "$$mutant"; folder=$(RULES_DIR)/mutant_$$number; mkdir -p $$folder; \
-	  { $(call rules_patch,$(RULES_CASES)/$$number.sed,rtl/$$unit.sv,$$folder/$$unit.sv); } || exit 1; \
-	  echo "mutant $$number, rtl/$$unit.sv:"; diff rtl/$$unit.sv $$folder/$$unit.sv | grep '^[<>]'; \
-	  python3 -c "$$RULES_LISTS" $$folder rtl/$$unit.sv=$$folder/$$unit.sv || exit 1; \
+	  { $(call rules_patch,$(RULES_CASES)/$$number.sed,$(RULES_RTL)/$$unit.sv,$$folder/$$unit.sv); } || exit 1; \
+	  echo "mutant $$number, $(RULES_RTL)/$$unit.sv:"; diff $(RULES_RTL)/$$unit.sv $$folder/$$unit.sv | grep '^[<>]'; \
+	  python3 -c "$$RULES_LISTS" $$folder $(RULES_RTL)/$$unit.sv=$$folder/$$unit.sv || exit 1; \
 	  $(call simulate_rtl,$$folder/files.f,$$(cat $$folder/top),$$folder/$$run.log,+test=$$run); \
 	  if grep -q 'enable rule:' $$folder/$$run.log; then \
 	    echo "mutant $$number caught in run $$run: $$(grep -m 1 -o 'enable rule:.*' $$folder/$$run.log)"; \

@@ -30,7 +30,9 @@ POWER_LIBS := $(POWER_CELL_LIB) $(POWER_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p
   $(foreach sram,$(POWER_SRAMS),$(POWER_KIT)/sg13g2_sram/lib/$(sram)_$(POWER_CORNER).lib)
 POWER_RC := $(FLOW_PLATFORM)/setRC.tcl
 
-design_key = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+# the design file that names the bench, the ECO's for its patched copy
+POWER_DESIGN_FILE ?= design.json
+design_key = $(shell python3 -c 'import json; d = json.load(open("$(POWER_DESIGN_FILE)")); print($(1))' 2>/dev/null)
 POWER_BENCH_TOP := $(call design_key,d["bench"]["top"])
 POWER_BENCH_FILES := $(call design_key," ".join(d["bench"]["files"]))
 POWER_DESIGN_TOP := $(call design_key,d["top"])
@@ -43,7 +45,7 @@ POWER_BENCH := $(filter %/$(POWER_BENCH_TOP).sv,$(POWER_BENCH_FILES))
 power-placed: power
 
 power:
-	@test -n "$(POWER_BENCH)" || { echo "power: design.json names no bench source for $(POWER_BENCH_TOP)" >&2; exit 1; }
+	@test -n "$(POWER_BENCH)" || { echo "power: $(POWER_DESIGN_FILE) names no bench source for $(POWER_BENCH_TOP)" >&2; exit 1; }
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(POWER_JOBS) power-table
 
 # gate-level model of the bench
