@@ -20,7 +20,8 @@ help:
 	@echo "make picture      doc/layout.png from the routed design"
 	@echo "make power-placed workload power and its ratios on the placed design"
 	@echo "make finish       clock tree, routing, GDS with seal ring and fill"
-	@echo "make signoff      everything to the GDS, the own checks and the whole sign-off run"
+	@echo "make signoff      release 1.1 and its ECO to the GDS, the own checks and a whole sign-off run of each"
+	@echo "make eco          the ECO of release 1.2 on the routed database of release 1.1 (needs its sign-off run)"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "make pinout       doc/pinout.rst, the pad table of the final layout checked against the interface"
 	@echo "make floorplan-picture doc/floorplan.png, the floorplan by unit from the final DEF"
@@ -153,10 +154,17 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
+# Release 1.1 is signed off first, since the ECO of release 1.2 starts from its routed database and repairs
+# timing on the parasitics of its sign-off run.
+ECO_SIGNOFF_RUN ?= $(SIGNOFF_RUN)-eco
+
 signoff: final
 	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=1; \
-	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; exit $$status
+	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks ECO_SPEF_RUN=$(SIGNOFF_RUN) || status=1; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory ir-map IR_RUN=$(ECO_SIGNOFF_RUN) || status=1; exit $$status
 
 # The kit's extra DRC rules are left out of the whole run, as at a release over 10,000 cells. They run here on
 # the final GDS alone, from a copy of the configuration with them switched on (hours, mostly on one core).

@@ -50,6 +50,7 @@ eco-enable-rules-selftest: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory enable-rules-selftest $(ECO_RULES)
 
 # the ECO stage on the routed database of release 1.1
+ECO_SETUP_MARGIN ?= 0.4
 # Timing is judged on the parasitics that sign-off extracted from release 1.1, one file a corner.
 ECO_SPEF_RUN ?= $(SIGNOFF_RUN)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/watton_sf/eco
@@ -82,7 +83,7 @@ $(STAMPS)/eco_stage.sha: $(FLOW_RESULTS)/5_route.odb $(ECO_PATCH_DIR)/edits.tcl
 ECO_STAGE = ECO_LIBS_slow="$(FINISH_LIBS_slow)" ECO_LIBS_fast="$(FINISH_LIBS_fast)" ECO_SDC=$(abspath $(FLOW_SDC)) \
   ECO_SPEF_slow=$(abspath $(ECO_SPEF_RUN)/parasitics/slow_1p08V_125C.spef) \
   ECO_SPEF_fast=$(abspath $(ECO_SPEF_RUN)/parasitics/fast_1p32V_m40C.spef) \
-  ECO_SETUP_MARGIN=0.4 ECO_SETUP_MOVES=size,buffer ECO_WORK=$(abspath $(ECO_DIR)) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_MOVES=size,buffer ECO_WORK=$(abspath $(ECO_DIR)) \
   ECO_SPEF_FILTER=$(abspath scripts/eco/spef_without.py) ECO_EDITS=$(abspath $(ECO_PATCH_DIR)/edits.tcl) ECO_DRC_REPORT=$(abspath $(ECO_DIR)/eco_drc.rpt) \
   FILL_CELLS="$(call config_value,FILL_CELLS)" MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \

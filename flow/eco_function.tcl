@@ -57,6 +57,7 @@ slack_report before
 # edits
 set ::touched [dict create]
 set ::gone {}
+
 set ::removed 0
 
 proc touch { net } {
@@ -103,6 +104,7 @@ proc eco_connect { inst_name pin net_name } {
 
 proc eco_remove_cell { name } {
   set inst [find_inst $name]
+
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
@@ -139,37 +141,55 @@ source $::env(ECO_EDITS)
 puts "eco: [llength $::added] cells added, $::removed removed"
 
 # placement of the new cells
-# Each goes to the centre of the placed cells it connects to. Cells that connect only to new ones follow in
-# later passes.
+# Each goes to the centre of the cells that drive its inputs, so that the cells of release 1.1, which keep
+# their sizes, see no long new branch. Cells fed only by new ones follow in later passes, and a cell that no
+# placed cell drives goes to the centre of all it connects to.
+proc cell_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 set place [dict create]
-for { set pass 0 } { $pass < 8 } { incr pass } {
+for { set pass 0 } { $pass < 12 } { incr pass } {
   foreach inst $::added {
-    set xs {}
-    set ys {}
+    set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net == "NULL" || [$net isSpecial] } {
+      if { $net == "NULL" || [$net isSpecial] || ![$iterm isInputSignal] } {
         continue
       }
       foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if { $neighbour == $inst } {
+        set driver [$other getInst]
+        if { ![$other isOutputSignal] || $driver == $inst } {
           continue
         }
-        if { [lsearch -exact $::added $neighbour] < 0 } {
-          set box [$neighbour getBBox]
-          lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
-          lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
-        } elseif { [dict exists $place [$neighbour getName]] } {
-          lassign [dict get $place [$neighbour getName]] x y
-          lappend xs $x
-          lappend ys $y
+        if { [lsearch -exact $::added $driver] < 0 } {
+          lappend points [cell_centre $driver]
+        } elseif { [dict exists $place [$driver getName]] } {
+          lappend points [dict get $place [$driver getName]]
         }
       }
     }
-    if { [llength $xs] > 0 } {
-      dict set place [$inst getName] [list [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
-        [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
+    if { [llength $points] == 0 && $pass == 11 } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          foreach other [$net getITerms] {
+            if { [$other getInst] != $inst && [lsearch -exact $::added [$other getInst]] < 0 } {
+              lappend points [cell_centre [$other getInst]]
+            }
+          }
+        }
+      }
+    }
+    if { [llength $points] > 0 } {
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr { $x + [lindex $point 0] }]
+        set y [expr { $y + [lindex $point 1] }]
+      }
+      dict set place [$inst getName] [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
     }
   }
 }
@@ -194,8 +214,9 @@ write_db $::env(ECO_PLACED_ODB)
 
 # timing repair of the new logic
 # Every net that kept its pins carries the sign-off parasitics of release 1.1, and the others carry placement
-# estimates. The cells of release 1.1 are held as they are, so the repair sizes new cells and buffers nets,
-# and moves no cell that it leaves as it is. Hold is not repaired
+# estimates. The cells of release 1.1 and the nets that kept their pins are held as they are, so the repair
+# sizes new cells and buffers new or changed nets, and moves no cell that it leaves as it is. Free to buffer
+# every net, it had put 443 buffers on the paths into the new logic. Hold is not repaired
 # here, since the repair padded every end below its own margin across the die, and the report below gives
 # the hold slack through the new cells.
 set touched_file [file join $::env(ECO_WORK) touched_nets.txt]
@@ -205,6 +226,11 @@ close $stream
 foreach inst [$block getInsts] {
   if { [dict exists $original [$inst getName]] } {
     set_dont_touch [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $::touched [$net getName]] && ![string match eco_net_* [$net getName]] } {
+    $net setDoNotTouch 1
   }
 }
 estimate_parasitics -placement
@@ -222,6 +248,16 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -skip_gate_cloning \
   -skip_pin_swap -skip_vt_swap -skip_remap
 slack_report repaired
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+  }
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -15,7 +15,7 @@ gds = "build/eco/final/watton_sf.gds"
 [frozen]
 start = "build/final/watton_sf.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The gates of the old stub and record logic that drive nothing after the patch are swept, 95 of them in the
+# The gates of the old stub and record logic that drive nothing after the patch are swept, 66 of them in the
 # patch's own count. They are listed here by name, and the goals below hold the other figures to that count.
 reason = "the cells of the old empty-stub logic, which the cone patch leaves without a load and removes"
 except = [
@@ -24,13 +24,9 @@ except = [
   "_34535_", "_34536_", "_34538_", "_34539_", "_34574_", "_34575_", "_34576_", "_34577_", "_34586_", "_34587_",
   "_34588_", "_34589_", "_53368_", "_53369_", "_53370_", "_53371_", "_53380_", "_53381_", "_53382_", "_53383_",
   "_55019_", "_55020_", "_55022_", "_55024_", "_55026_", "_55036_", "_55514_", "_55712_", "_55900_", "_55973_",
-  "_55978_", "_55979_", "_55980_", "_55981_", "_55982_", "_55983_", "_55984_", "_55985_", "hold13544",
-  "hold13561", "hold13591", "hold13619", "hold13627", "hold13641", "hold13684", "hold13816", "hold13821",
-  "hold13839", "hold_eco13903", "load_slew9945", "load_slew9946", "rebuffer4998", "rebuffer5004",
-  "rebuffer5213", "rebuffer5214", "rebuffer5216", "rebuffer5224", "rebuffer5225", "rebuffer5226",
-  "rebuffer5227", "rebuffer5230", "rebuffer5231", "rebuffer5232", "rebuffer5233", "rebuffer8578",
-  "rebuffer8975", "rebuffer8976", "rebuffer8977", "rebuffer8978", "rebuffer9211", "rebuffer9313",
-  "rebuffer9347", "rebuffer10581", "rebuffer10586", "rebuffer10591"
+  "_55978_", "_55979_", "_55980_", "_55981_", "_55982_", "_55983_", "_55984_", "_55985_", "rebuffer4998",
+  "rebuffer5004", "rebuffer9211", "rebuffer9313", "rebuffer9347", "rebuffer10581", "rebuffer10586",
+  "rebuffer10591"
 ]
 
 # As at a release, the kit's extra rules are left out over 10,000 cells. On this die they ran past 95
@@ -122,16 +118,16 @@ stage = "layout"
 reason = "the scan chains, their muxes ahead of the stub pads and the clock gates' test enables are added in layout; test mode is covered by the project's scan shift simulation"
 
 # ECO targets on the frozen figures, from the ECO stage's own count: the cone patch adds 86 cells and sweeps
-# 95, and the design-rule and setup repairs of the new logic add 468 buffers, 554 cells in all. 951 nets lose
-# their wires and are routed again. The detailed router also rewires neighbours of those nets, so twice that
-# count is allowed.
+# 66, and the design-rule and setup repairs of the new logic add 90 buffers, 176 cells in all. 309 nets lose
+# their wires and are routed again. The detailed router also rewires neighbours of those nets, so three times
+# that count is allowed.
 [[goal]]
 figure = "cells_added"
-max = 554
+max = 176
 
 [[goal]]
 figure = "cells_removed"
-max = 95
+max = 66
 
 [[goal]]
 figure = "cells_resized"
@@ -143,4 +139,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1902
+max = 927

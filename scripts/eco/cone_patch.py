@@ -451,22 +451,34 @@ def main():
                 connections[input_pin] = resolve(input_net)
         return created
 
-    # A changed endpoint behind a mux whose select is held, as the scan muxes ahead of the stub pads are,
-    # is reconnected at the mux's data input, so that the mux stays.
+    # A changed endpoint is reconnected upstream of the buffers that drive it alone, so that the buffered route
+    # of release 1.1 carries the new value, and behind a mux whose select is held, as the scan muxes ahead of
+    # the stub pads are, so that the mux stays.
+    def single_load(net):
+        live = [load for load in routed.loads[net] if not routed.instances[load[0]][0].startswith("sg13g2_antenna")]
+        return len(live) == 1
+
     reconnects = []
+    created = {}
     for name, pin, net in changed:
         point = (name, pin)
         while True:
             routed_net = routed.instances[point[0]][1][point[1]]
-            if routed_net not in routed.driver or len(routed.loads[routed_net]) != 1:
+            if routed_net not in routed.driver or not single_load(routed_net):
                 break
-            driver, _ = routed.driver[routed_net]
+            driver, output_pin = routed.driver[routed_net]
             master, pins = routed.instances[driver]
-            if not master.startswith("sg13g2_mux2") or pins.get("S") not in routed_tainted \
-                    or routed_values.get(pins.get("S")) != 0:
+            function = cells[master]["functions"].get(output_pin, "").strip()
+            if routed.combinational(driver) and function == "A" and "A" in pins:
+                point = (driver, "A")
+            elif master.startswith("sg13g2_mux2") and pins.get("S") in routed_tainted \
+                    and routed_values.get(pins.get("S")) == 0:
+                point = (driver, "A0")
+            else:
                 break
-            point = (driver, "A0")
+        first = len(new_cells)
         reconnects.append((point, resolve(net), (name, pin)))
+        created[(name, pin)] = [cell[0] for cell in new_cells[first:]]
 
     # sweep: gates whose outputs drive nothing once the endpoints are reconnected
     loads = {net: set(pins) for net, pins in routed.loads.items()}
@@ -477,27 +489,34 @@ def main():
                 used[net] += 1
     for (name, pin), target, _ in reconnects:
         loads[routed.instances[name][1][pin]].discard((name, pin))
+    # Each endpoint's sweep runs in turn, so that the cells it frees can be named as the places of its new ones.
     removed = []
     removed_nets = []
-    work = [routed.instances[name][1][pin] for (name, pin), _, _ in reconnects]
-    while work:
-        net = work.pop()
-        if net in removed_nets or net not in routed.driver or used[net] or net in routed.ports:
-            continue
-        live = [load for load in loads.get(net, ()) if not routed.instances[load[0]][0].startswith("sg13g2_antenna")]
-        if live:
-            continue
-        name, pin = routed.driver[net]
-        if not routed.combinational(name):
-            continue
-        master, pins = routed.instances[name]
-        removed.append(name)
-        removed.extend(sorted(load[0] for load in loads.get(net, ())))
-        removed_nets.append(net)
-        for input_pin, input_net in pins.items():
-            if routed.direction(master, input_pin) == "input":
-                loads[input_net].discard((name, input_pin))
-                work.append(input_net)
+    freed = {}
+    for (point_name, point_pin), _, endpoint in reconnects:
+        first = len(removed)
+        work = [routed.instances[point_name][1][point_pin]]
+        while work:
+            net = work.pop()
+            if net in removed_nets or net not in routed.driver or used[net] or net in routed.ports:
+                continue
+            live = [load for load in loads.get(net, ())
+                    if not routed.instances[load[0]][0].startswith("sg13g2_antenna")]
+            if live:
+                continue
+            name, pin = routed.driver[net]
+            if not routed.combinational(name):
+                continue
+            master, pins = routed.instances[name]
+            removed.append(name)
+            removed.extend(sorted(load[0] for load in loads.get(net, ())))
+            removed_nets.append(net)
+            for input_pin, input_net in pins.items():
+                if routed.direction(master, input_pin) == "input":
+                    loads[input_net].discard((name, input_pin))
+                    work.append(input_net)
+        freed[endpoint] = [name for name in removed[first:]
+                           if not routed.instances[name][0].startswith("sg13g2_antenna")]
 
     with open(args.tcl, "w") as output:
         for net in new_nets:
