@@ -57,6 +57,7 @@ slack_report before
 # edits
 set ::touched [dict create]
 set ::gone {}
+set ::swapped [dict create]
 
 set ::removed 0
 
@@ -112,6 +113,14 @@ proc eco_remove_cell { name } {
   incr ::removed
 }
 
+# a gate replaced by its complementary twin, which takes its place
+proc eco_swap { name old_name } {
+  set old [find_inst $old_name]
+  lassign [$old getLocation] x y
+  dict set ::swapped $name [list $x $y [$old getOrient]]
+  eco_remove_cell $old_name
+}
+
 proc eco_remove_net { name } {
   set net [[ord::get_db_block] findNet $name]
   if { $net == "NULL" } {
@@ -141,7 +150,8 @@ source $::env(ECO_EDITS)
 puts "eco: [llength $::added] cells added, $::removed removed"
 
 # placement of the new cells
-# Each goes to the centre of the cells that drive its inputs, so that the cells of release 1.1, which keep
+# A twin takes the place of the gate it replaces. Each other cell goes to the centre of the cells that drive its
+# inputs, so that the cells of release 1.1, which keep
 # their sizes, see no long new branch. Cells fed only by new ones follow in later passes, and a cell that no
 # placed cell drives goes to the centre of all it connects to.
 proc cell_centre { inst } {
@@ -152,6 +162,9 @@ proc cell_centre { inst } {
 set place [dict create]
 for { set pass 0 } { $pass < 12 } { incr pass } {
   foreach inst $::added {
+    if { [dict exists $::swapped [$inst getName]] } {
+      continue
+    }
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -194,6 +207,13 @@ for { set pass 0 } { $pass < 12 } { incr pass } {
   }
 }
 foreach inst $::added {
+  if { [dict exists $::swapped [$inst getName]] } {
+    lassign [dict get $::swapped [$inst getName]] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    continue
+  }
   if { ![dict exists $place [$inst getName]] } {
     error "no placed neighbour for [$inst getName]"
   }

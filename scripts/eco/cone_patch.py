@@ -26,6 +26,10 @@ WIDTH = CHUNK * len(DENSITIES)
 MASK = (1 << WIDTH) - 1
 
 
+# gates whose complement has the same inputs, and the output pin of each
+TWINS = {"sg13g2_xor2_1": ("sg13g2_xnor2_1", "X", "Y"), "sg13g2_xnor2_1": ("sg13g2_xor2_1", "Y", "X")}
+
+
 def pattern(generator):
     value = 0
     for index, (kind, words) in enumerate(DENSITIES):
@@ -278,7 +282,7 @@ class Prover:
         self.proved = 0
         self.refuted = 0
 
-    def prove(self, new_net, routed_net):
+    def prove(self, new_net, routed_net, complement=False):
         variables = {}
         clauses = []
 
@@ -328,6 +332,8 @@ class Prover:
         except (OverflowError, RecursionError):
             return False
         miter = variable(("miter",))
+        if complement:
+            right = -right
         clauses += [[-miter, left, right], [-miter, -left, -right], [miter]]
         with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as cnf:
             cnf.write(f"p cnf {len(variables)} {len(clauses)}\n")
@@ -460,6 +466,7 @@ def main():
 
     reconnects = []
     created = {}
+    swaps = []
     for name, pin, net in changed:
         point = (name, pin)
         while True:
@@ -476,6 +483,21 @@ def main():
                 point = (driver, "A0")
             else:
                 break
+        # An endpoint whose new value is the complement of its old one, from a gate that has a complementary twin
+        # and drives it alone, keeps its route: the gate is swapped for its twin in the same place.
+        routed_net = routed.instances[point[0]][1][point[1]]
+        if routed_net in routed.driver and single_load(routed_net) and net not in new_tainted \
+                and routed_values.get(routed_net) == (~new_values[net] & MASK):
+            driver, output_pin = routed.driver[routed_net]
+            master, pins = routed.instances[driver]
+            if master in TWINS and output_pin == TWINS[master][1] and prover.prove(net, routed_net, complement=True):
+                twin, _, twin_output = TWINS[master]
+                cell_name = f"{args.prefix}cell_{len(new_cells)}"
+                connections = {input_pin: input_net for input_pin, input_net in pins.items() if input_pin != output_pin}
+                connections[twin_output] = routed_net
+                new_cells.append((cell_name, twin, connections))
+                swaps.append((cell_name, driver, routed_net))
+                continue
         first = len(new_cells)
         reconnects.append((point, resolve(net), (name, pin)))
         created[(name, pin)] = [cell[0] for cell in new_cells[first:]]
@@ -523,6 +545,8 @@ def main():
             output.write(f"eco_net {net}\n")
         for cell_name, master, connections in new_cells:
             output.write(f"eco_cell {cell_name} {master}\n")
+        for cell_name, driver, net in swaps:
+            output.write(f"eco_swap {cell_name} {{{driver}}}\n")
         for cell_name, master, connections in new_cells:
             for pin, net in sorted(connections.items()):
                 output.write(f"eco_connect {cell_name} {pin} {{{net}}}\n")
@@ -540,16 +564,19 @@ def main():
         output.write(f"endpoints compared {compared}\n")
         output.write(f"endpoints changed {len(changed)}\n")
         output.write(f"cells added {len(new_cells)}\n")
-        output.write(f"cells removed {len(removed)}\n")
+        output.write(f"cells removed {len(removed) + len(swaps)}\n")
         output.write(f"nets added {len(new_nets)}\n")
         output.write(f"nets removed {len(removed_nets)}\n")
         output.write(f"nets proved equal {prover.proved}, refuted {prover.refuted}\n")
+        output.write(f"gates swapped for their complement {len(swaps)}\n")
         for master, count in sorted(masters.items()):
             output.write(f"added {master} {count}\n")
         for (name, pin), target, endpoint in reconnects:
             output.write(f"endpoint {endpoint[0]}/{endpoint[1]} reconnected at {name}/{pin} to {target}\n")
         for name in removed:
             output.write(f"removed {name} {routed.instances[name][0]}\n")
+        for cell_name, driver, net in swaps:
+            output.write(f"removed {driver} {routed.instances[driver][0]}, swapped for {cell_name}\n")
     print(open(args.summary).read().split("added sg13g2")[0].strip())
 
 
