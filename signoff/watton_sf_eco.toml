@@ -15,18 +15,17 @@ gds = "build/eco/final/watton_sf.gds"
 [frozen]
 start = "build/final/watton_sf.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The gates of the old stub and record logic that drive nothing after the patch are swept, 66 of them in the
-# patch's own count. They are listed here by name, and the goals below hold the other figures to that count.
-reason = "the cells of the old empty-stub logic, which the cone patch leaves without a load and removes"
+# The patch removes 55 gates of the old stub and record logic: 39 that drive nothing once it is in, and 16
+# exclusive ORs and NORs whose complementary twins take their places. They are listed here by name, and the goals
+# below hold the other figures to the patch's count.
+reason = "the cells of the old empty-stub logic, which the cone patch removes or replaces by their complementary twins"
 except = [
   "_34451_", "_34452_", "_34453_", "_34454_", "_34464_", "_34465_", "_34466_", "_34467_", "_34477_", "_34478_",
   "_34479_", "_34480_", "_34509_", "_34510_", "_34511_", "_34512_", "_34521_", "_34522_", "_34523_", "_34524_",
   "_34535_", "_34536_", "_34538_", "_34539_", "_34574_", "_34575_", "_34576_", "_34577_", "_34586_", "_34587_",
   "_34588_", "_34589_", "_53368_", "_53369_", "_53370_", "_53371_", "_53380_", "_53381_", "_53382_", "_53383_",
-  "_55019_", "_55020_", "_55022_", "_55024_", "_55026_", "_55036_", "_55514_", "_55712_", "_55900_", "_55973_",
-  "_55978_", "_55979_", "_55980_", "_55981_", "_55982_", "_55983_", "_55984_", "_55985_", "rebuffer4998",
-  "rebuffer5004", "rebuffer9211", "rebuffer9313", "rebuffer9347", "rebuffer10581", "rebuffer10586",
-  "rebuffer10591"
+  "_55020_", "_55022_", "_55024_", "_55026_", "_55514_", "_55712_", "_55900_", "_55973_", "_55979_", "_55981_",
+  "_55983_", "_55985_", "rebuffer4998", "rebuffer5004", "rebuffer9211"
 ]
 
 # As at a release, the kit's extra rules are left out over 10,000 cells. On this die they ran past 95
@@ -117,17 +116,17 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chains, their muxes ahead of the stub pads and the clock gates' test enables are added in layout; test mode is covered by the project's scan shift simulation"
 
-# ECO targets on the frozen figures, from the ECO stage's own count: the cone patch adds 86 cells and sweeps
-# 66, and the design-rule and setup repairs of the new logic add 90 buffers, 176 cells in all. 309 nets lose
-# their wires and are routed again. The detailed router also rewires neighbours of those nets, so three times
-# that count is allowed.
+# ECO targets on the frozen figures, from the ECO stage's own count: the cone patch adds 81 cells, 16 of them
+# complementary twins in the places of the gates they replace, and removes 55, and the design-rule and setup
+# repairs of the new logic add 64 buffers, 145 cells in all. 266 nets lose their wires and are routed again. The
+# detailed router also rewires neighbours of those nets, so three times that count is allowed.
 [[goal]]
 figure = "cells_added"
-max = 176
+max = 145
 
 [[goal]]
 figure = "cells_removed"
-max = 66
+max = 55
 
 [[goal]]
 figure = "cells_resized"
@@ -139,4 +138,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 927
+max = 798
