@@ -320,3 +320,43 @@ stage gate opened exactly where the old unit gate did at that phase.
        sign-off's at the slow corner. A shared buffer in front of each pair of stage gates was tried and made
        another path worse
      - signoff-6 (the miss), signoff-7 (setup passes)
+
+Review of the release 1.2 ECO
+-----------------------------
+
+Release 1.2 changes only the empty stub code, from 12'hFF0 to 12'hFFF (Watton-SF interface, Revisions). The
+change sits in two constants of the stub selector and the latency ring. No clock gate, gate enable, clock net or
+register moves, and the sign-off command's frozen check of the ECO layout finds the clock tree unchanged (its
+cells, places and sinks), so the change was not given a review of the clock structure. The points below were
+found while the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The cone patch first took over nets of the routed netlist whose values matched the new netlist's on
+       random patterns alone. The one-hot rank registers of the stub selector leave wide OR terms near all ones
+       under random values, and sign-off's equivalence check found five stub registers whose next states
+       differed
+     - high
+     - Patterns of eight densities, and a SAT proof of each net before it is taken over. 66 of 182 candidates
+       were refuted in the first such run, and the new logic is copied there
+     - sign-off ``equiv`` of the ECO configuration: 6 of 6 items
+   * - E2
+     - The ECO's timing repair read the sign-off parasitics of release 1.1 for every net, also for nets that had
+       gained or lost pins, and saw 2 ns less delay than sign-off on the new stub paths
+     - high
+     - Nets with changed pins are estimated from placement, and only the others keep the sign-off parasitics
+     - the ECO stage's log against sign-off's ``slack`` item
+   * - E3
+     - With a hold margin and every move allowed, the repair padded hold across the die and resized cells of
+       release 1.1, which detailed placement then moved
+     - medium
+     - Cells of release 1.1 are held as they are, and only setup is repaired, by sizing new cells and buffering
+     - sign-off ``frozen``: no start cell moved, none resized
