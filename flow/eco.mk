@@ -199,3 +199,11 @@ eco-drc-extra: eco
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > build/signoff/eco_extra_rules.toml
 	grep -q '^extra_rules = true$$' build/signoff/eco_extra_rules.toml
 	signoff run build/signoff/eco_extra_rules.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/eco-drc-extra
+
+# pictures of the ECO layout for doc/
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_DIR)/final/watton_sf.def
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -no_init -exit -threads $(FLOW_CORES) flow/picture.tcl
+	$(MAKE) --no-print-directory floorplan-picture FLOORPLAN_PICTURE_DEF=$<
