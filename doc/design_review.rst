@@ -360,3 +360,12 @@ found while the ECO was built.
      - medium
      - Cells of release 1.1 are held as they are, and only setup is repaired, by sizing new cells and buffering
      - sign-off ``frozen``: no start cell moved, none resized
+   * - E4
+     - Full-load power rose by 0.086 mW in the first ECO layout, against the ECO's target of no rise: 443 repair
+       buffers on nets of release 1.1 that switch at every full-load crossing, and a copied cone for each of 16
+       endpoints that only take the complement of their old value
+     - medium
+     - The repair changes only new nets and nets that gained or lost pins, changed endpoints keep the buffered
+       routes that drive them alone, and those 16 get the complementary twin of their old gate in its place. The
+       rise fell to 0.033 mW, in the new gates and their 64 buffers, and stands open
+     - eco-1, eco-2, eco-3 (``signoff/pending``: ``eco_full_load_power``)
