@@ -161,75 +161,141 @@ although they carry no data there.
 Sign-off figures
 ----------------
 
-The figures are those of the whole sign-off run signoff-7 on the final layout of commit cd2b330 (release 1.1),
-and of the own checks made on the same layout with it. The slack of each interface is the worst over the three
-corners, with the corner named, as ``make interface-slack`` reads it from that run's layout and parasitics. A later
-run replaces this table.
+The figures of release 1.2 are those of the whole sign-off run release-1.2 of the ECO layout of commit 02dcbe5,
+made by ``make signoff`` from a clean checkout, and of the own checks made on the same layout (run record eco-3).
+Release 1.1 (run signoff-7, layout of commit cd2b330) stands beside them. The slack of each interface is the worst
+over the three corners, with the corner named, as ``make interface-slack`` reads it from a run's layout and
+parasitics. For release 1.2 it read those of the sign-off run of eco-3, whose DEF is the same file as that of
+release-1.2. A later run replaces this table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 16 27 27
 
    * - Item
      - Limit
-     - signoff-7, layout cd2b330
+     - Release 1.1, signoff-7
+     - Release 1.2, release-1.2
    * - hit link inputs
      - 0
+     - setup +0.261 ns (slow), hold +0.309 ns (fast)
      - setup +0.261 ns (slow), hold +0.309 ns (fast)
    * - stub lines
      - 0
      - setup +1.958 ns (slow), hold +2.368 ns (slow)
+     - setup +1.959 ns (slow), hold +2.369 ns (slow)
    * - readout lines
      - 0
      - setup +1.829 ns (slow), hold +2.405 ns (slow)
+     - setup +1.826 ns (slow), hold +2.413 ns (slow)
    * - ring inputs
      - 0
+     - setup +46.781 ns (slow), hold +0.628 ns (fast)
      - setup +46.781 ns (slow), hold +0.628 ns (fast)
    * - ring output
      - 0
      - setup +40.829 ns (slow), hold +2.882 ns (fast)
+     - setup +40.829 ns (slow), hold +2.882 ns (fast)
    * - reset paths from ``rst_n`` and ``ring_rst_n``
      - 0
+     - +3.054 ns and +3.571 ns (slow)
      - +3.054 ns and +3.571 ns (slow)
    * - tester inputs, shift mode
      - 0
      - setup +8.765 ns (slow), hold +0.092 ns (fast)
+     - setup +8.664 ns (slow), hold +0.092 ns (fast)
    * - tester outputs, shift mode
      - 0
+     - setup +6.461 ns (slow), hold +2.326 ns (fast)
      - setup +6.461 ns (slow), hold +2.326 ns (fast)
    * - worst path of the chip, every mode
      - 0
      - setup +0.261 ns (func and bist, slow), hold +0.058 ns (func and shift, fast)
+     - setup +0.261 ns (func and bist, slow), hold +0.059 ns (func and shift, fast)
    * - ``clk`` insertion delay from the pad, slow corner
      - 3.5 ns
      - 2.876 ns (``make clock-check``)
-   * - mean clock arrival at the registers, slow corner
-     -
-     - ``clk`` 2.538 ns, ``hit_clk`` 1.848 ns, ``ring_clk`` 1.521 ns
-   * - clock skew over the port registers, slow corner
-     - ``clk`` 0.5 ns, ``hit_clk`` 0.75 ns, ``ring_clk`` 3 ns
-     - within the limits (the sign-off run's clocks item, 27 of 27); the figures were not read out for this run
+     - 2.877 ns
+   * - clock skew over the port registers
+     - per clock, below
+     - within the limits; the figures were not read out for this run
+     - below
    * - power of the full-load run
      -
      - 43.7 mW, of which 28.2 mW in the pads and 0.8 mW in the macros
-   * - workload power, routed netlist, standard cells (own checks of signoff-7)
+     - 42.3 mW, of which 26.9 mW in the pads and 0.8 mW in the macros
+   * - workload power, routed netlist, standard cells
      - partial load 50%, idle 15% of full load
      - partial load 55.1%, idle 14.1% of 15.04 mW
-   * - static IR drop at full load, 15.5 mW fed to the grid
+     - partial load 54.5%, idle 12.3% of 15.07 mW
+   * - pad power in idle (power table of the own checks)
+     -
+     - 37.16 mW
+     - 2.87 mW
+   * - static IR drop at full load
      - 1.6% per rail (2% at 1.25 times)
      - ``VDD`` 4.51 mV (0.38%), ``VSS`` 5.01 mV (0.42%); 0.52% at 1.25 times
+     - ``VDD`` 4.52 mV (0.38%), ``VSS`` 5.02 mV (0.42%); 0.52% at 1.25 times
    * - scan shift, final netlist
      - 18 chains
      - 18 of 18 chains pass (``make scan-shift``)
+     - 18 of 18
    * - BIST, final netlist
      - 6 macros
      - 6 of 6 pass in both BIST runs (``make bist-final``)
+     - 6 of 6
    * - hand-off views
      - 12 views
      - 12 of 12 pass their check (``make views-check``)
+     - 12 of 12
    * - DRC and LVS, with seal ring and fill
      - clean
-     - DRC 3 of 3, LVS 23 of 23, the kit's extra DRC rules not run on this GDS (see Known limits and open items)
+     - DRC 3 of 3, LVS 23 of 23, the kit's extra DRC rules not run on this GDS
+     - DRC 3 of 3, LVS 23 of 23; the kit's extra DRC rules, see Known limits and open items
+
+The skew over the port registers of each clock, from the clocks item of release-1.2, is the spread of the clock
+arrival over the registers that a port's budget reaches. The bist mode gives the func mode's figures. No register
+is over its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 15 15 15 15
+
+   * - Clock
+     - Mode
+     - Port registers
+     - Slow corner
+     - Typical corner
+     - Fast corner
+     - Limit
+   * - ``clk``
+     - func
+     - 40
+     - 0.224 ns
+     - 0.175 ns
+     - 0.132 ns
+     - 0.5 ns
+   * - ``hit_clk``
+     - func
+     - 422
+     - 0.505 ns
+     - 0.332 ns
+     - 0.230 ns
+     - 0.75 ns
+   * - ``ring_clk``
+     - func
+     - 121
+     - 0.043 ns
+     - 0.029 ns
+     - 0.021 ns
+     - 3 ns
+   * - ``clk``
+     - shift
+     - 6,735
+     - 0.407 ns
+     - 0.289 ns
+     - 0.208 ns
+     - 1.5 ns
 
 The power table (Workload power, written by ``make power-doc``) gives the power of each workload, standard
 cells, macros and pads apart, and the ratios. The static drop maps of both core rails follow, drawn by
@@ -362,23 +428,29 @@ back.
 Known limits and open items
 ---------------------------
 
-The run signoff-7 on the layout of commit cd2b330 ends with SIGNOFF PASS, but the following stand open or were
-not checked.
+The run release-1.2 on the ECO layout of commit 02dcbe5, like signoff-7 on the layout of release 1.1, ends with
+SIGNOFF PASS, but the following stand open or were not checked.
 
-* Partial-load power misses the specification's ratio: 55.1% of full load against 50% (15.04 mW full load, own
-  checks of signoff-7; 56.6% in release 1.0). Every workload pays a floor of about 2.1 mW in the clock tree above
+* Partial-load power misses the specification's ratio: 54.5% of full load against 50% in release 1.2 (15.07 mW
+  full load, run record eco-3), 55.1% in release 1.1 and 56.6% in release 1.0. The ECO changes none of its
+  causes. Every workload pays a floor of about 2.1 mW in the clock tree above
   the gates, the stub output stage and the free-running control, and above that floor partial load takes 47% of
   full load's power for 30% of its hits, since the link receiver's inputs switch with the data and the latency
-  ring writes at every non-empty crossing (run records power-8 and power-9). The target is listed open with the
-  sign-off configuration. Idle power meets its limit (14.1% against 15%).
-* In idle the pads take 37.2 mW, more than at full load (31.6 mW; power table of the own checks of signoff-7). An empty crossing
-  sends the empty stub word 36'hFF0FF0FF0, one half at each ``out_clk`` edge, and its two halves differ on 12 of
-  the 18 ``stub_data`` lines, so those lines change at every edge. The idle state is what the module's cooling is
-  sized for. The empty stub code is part of the function (Watton-SF specification) and stays as it is.
+  ring writes at every non-empty crossing (run records power-8 and power-9). The target is listed open with both
+  sign-off configurations. Idle power meets its limit (12.3% against 15% in release 1.2).
+* Idle pad power, open in release 1.1, is closed by release 1.2. In release 1.1 the empty stub word 36'hFF0FF0FF0
+  drives 12 of the 18 ``stub_data`` lines to a new value at every ``out_clk`` edge, and in idle the pads take
+  37.16 mW, more than at full load. Release 1.2 sends the empty stub as 12'hFFF (Watton-SF interface, Revisions),
+  so no line changes between empty crossings: in the idle power window the lines toggle 0 times against 13,440,
+  and the pads take 2.87 mW (run record eco-3).
+* Full-load standard-cell power of release 1.2 is 15.07 mW, 0.033 mW (0.2%) above release 1.1, against the
+  ECO's own target of no rise. The difference lies in the ECO's new gates and the 64 buffers that its timing
+  repair added (run record eco-3), and stands open with the sign-off configuration.
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the
-  final GDS (``make drc-extra``, run record drc-extra-1). On the release 1.0 GDS they passed in 4 h 46 min.
-  They were not run on the release 1.1 GDS. The 926
-  markers where a bond pad meets its pad cell are noted and not counted.
+  final GDS (``make drc-extra``, ``make eco-drc-extra``). On the release 1.0 GDS they passed in 4 h 46 min (run
+  record drc-extra-1). They were run on the GDS of eco-1, an earlier ECO layout with 554 cells added where release
+  1.2 has 145, and not on the release 1.1 or release 1.2 GDS (run record drc-extra-2). The 926 markers where a bond
+  pad meets its pad cell are noted and not counted.
 * DRC and LVS treat the SRAM macros, pad cells, corner and filler cells and bond pads as black boxes.
 * The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, the ``VDD``
   and ``VSS`` pads on the west side, so its figures are higher than with all ten core supply pads bonded. It
@@ -393,7 +465,7 @@ not checked.
   every chain in simulation of the final netlist, and the chain order is not among the hand-off views.
 * The antenna check skips the inputs of the bond pads and of the output pad cells, whose LEF gives no gate area.
   The kit's own antenna deck, which traces the nets in the GDS, found no marker on the release 1.0 GDS (run record
-  drc-extra-1), and was not run on the release 1.1 GDS.
+  drc-extra-1), and was not run on the release 1.1 or release 1.2 GDS.
   The router's checker skips some enclosure rules of the LEF, and holds nets with a non-default rule to the LEF's
   spacing rather than to that rule's.
 * The 22 pad pins that face the board have their load held to the range of their delay tables, and their slew is

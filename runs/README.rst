@@ -269,3 +269,53 @@ cause, fix and figures.
      - pass
      - 842,248 um2
      - release-1.1
+   * - eco-1
+     - 9272607, 01d04f4 (configuration)
+     - ECO of release 1.2 on the database of signoff-7, whole sign-off run, SIGNOFF PASS, full load 0.086 mW above release 1.1
+     - +0.257
+     - 0.00
+     - +0.059 fast
+     - 0
+     - pass
+     - 846,147 um2
+     - eco-1
+   * - eco-2
+     - 2656f83
+     - ECO with the buffered routes of release 1.1 kept, whole sign-off run, SIGNOFF PASS, full load 0.062 mW above
+     - +0.260
+     - 0.00
+     - +0.059 fast
+     - 0
+     - pass
+     - 843,359 um2
+     - eco-2
+   * - eco-3
+     - 02dcbe5, 8033b71 (configuration)
+     - ECO with complementary twins, sign-off of slack, electrical, equiv and frozen, own checks; full load 0.033 mW above
+     - +0.261
+     - 0.00
+     - +0.059 fast
+     - 0
+     - not run here (release-1.2)
+     - 843,099 um2
+     - eco-3
+   * - release-1.2
+     - c9cb4d8 (tag ``v1.2``), ECO layout of 02dcbe5
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS for release 1.1 and for the ECO, both ratios open
+     - +0.261
+     - 0.00
+     - +0.059 fast
+     - 0
+     - pass
+     - 843,099 um2
+     - release-1.2
+   * - drc-extra-2
+     - 9272607 (eco-1 GDS)
+     - the kit's extra DRC rules apart, on the GDS of eco-1
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+     - drc-extra-2
