@@ -117,8 +117,10 @@ include flow/power.mk
 # every landing
 .PHONY: ci
 
+# The ECO's patched copy gets its design and bench checks, its enable rules and the idle-line self-test.
 CI_STEPS := function enable-rules enable-rules-selftest synth place check-placed check-placed-selftest early check-floorplan check-floorplan-selftest \
-  equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check reset-check-placed reset-check-selftest
+  equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check reset-check-placed reset-check-selftest \
+  eco-bench eco-enable-rules eco-idle-selftest
 
 # make stops at the first step that fails, so reaching the end means that every step passed
 ci: $(CI_STEPS)

@@ -72,3 +72,12 @@ The places that could rely on the old empty code were read before the patch was 
 ``eco/bench.patch`` changes them. The enable rules, the power script's workloads (``+empty_fixed`` concerns the
 hit link's empty slots, not stubs) and the reset check, which looks for unknown outputs and has no expected
 values, do not.
+
+On the patched copy, ``make eco-enable-rules`` passed all 10 bench runs with the rule checker bound in, and
+``make eco-enable-rules-selftest`` caught all 13 mutants (patches of commit e34b83c, unchanged since).
+``make eco-idle-selftest`` ran the patched bench's idle run on the release 1.1 RTL, and it failed as it must:
+
+.. code-block:: text
+
+   idle lines: stub_data lines 15, 14, 13, 12, 9, 8, 7, 6, 3, 2, 1, 0 changed at 833.300 ns after the link came up, 3fc3f to 30ff0
+   idle lines: 4689 out_clk edges watched, 4688 stub_data changes

@@ -103,8 +103,9 @@ with coverage (since RTL freeze) and mutants, every bench run on the RTL with th
 and register enable rules asserted, synthesis with the cell count and the gated-flop share, the flow
 through detailed placement, the placed-design and floorplan checks, the sign-off command's early check of the
 constraints on the placed DEF, the proofs that the synthesized netlist equals the RTL and the placed netlist the
-synthesized one, the scan shift and the four-state reset check. Each check of the project's own runs once on a bad
-input and must fail there.
+synthesized one, the scan shift and the four-state reset check. For the ECO it runs the design and bench checks
+of its configuration on the patched copy, the enable rules there, and the patched bench's idle run on the release
+1.1 RTL, which must fail. Each check of the project's own runs once on a bad input and must fail there.
 
 | Target | Result |
 |---|---|
