@@ -207,3 +207,24 @@ eco-pictures: $(ECO_DIR)/final/watton_sf.def
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_init -exit -threads $(FLOW_CORES) flow/picture.tcl
 	$(MAKE) --no-print-directory floorplan-picture FLOORPLAN_PICTURE_DEF=$<
+
+# The cone patch must stop when its solver gives no answer. With a solver that refutes every miter it takes over
+# no net of the routed netlist, not even a register's output, so it must stop at the first cone that reaches one.
+.PHONY: eco-patch-selftest
+
+ECO_PATCH_SELFTEST = $(ECO_DIR)/patch_selftest
+eco_patch_with = python3 scripts/eco/cone_patch.py --liberty $(ECO_CELL_VIEWS) --routed $(ECO_PATCH_DIR)/routed.v \
+  --new $(ECO_NETLIST) --hold scan_en test_mode --solver $(abspath $(ECO_PATCH_SELFTEST)/$(1)) \
+  --tcl $(ECO_PATCH_SELFTEST)/$(1).tcl --summary $(ECO_PATCH_SELFTEST)/$(1).txt > $(ECO_PATCH_SELFTEST)/$(1).log 2>&1
+
+eco-patch-selftest: $(ECO_PATCH_DIR)/routed.v $(ECO_NETLIST)
+	mkdir -p $(ECO_PATCH_SELFTEST)
+	printf '#!/bin/sh\nexit 1\n' > $(ECO_PATCH_SELFTEST)/mute_solver
+	printf '#!/bin/sh\necho sat\n' > $(ECO_PATCH_SELFTEST)/sat_solver
+	chmod +x $(ECO_PATCH_SELFTEST)/mute_solver $(ECO_PATCH_SELFTEST)/sat_solver
+	! $(call eco_patch_with,mute_solver)
+	grep -q 'the solver gave no answer' $(ECO_PATCH_SELFTEST)/mute_solver.log
+	! $(call eco_patch_with,sat_solver)
+	grep -q 'which the routed netlist lacks' $(ECO_PATCH_SELFTEST)/sat_solver.log
+	test ! -e $(ECO_PATCH_SELFTEST)/sat_solver.tcl
+	@echo "the cone patch stopped without the solver's answer, and took over no net that the solver refuted"

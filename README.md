@@ -151,6 +151,7 @@ run in that folder. Its results are in `build/eco`, and its layout in `build/eco
 | `make eco-enable-rules` | the enable rules and their self-test (`-selftest`) on the patched copy |
 | `make eco-idle-selftest` | the patched bench's idle run on the release 1.1 RTL, which must fail on the idle-line check |
 | `make eco-patch` | `build/eco/patch`: the cone patch against the routed netlist of release 1.1, and its summary |
+| `make eco-patch-selftest` | the cone patch with a solver that gives no answer, and with one that refutes every proof, must both stop |
 | `make eco` | the ECO stage, then the finish, seal ring, fill, GDS and final netlist of the ECO layout |
 | `make eco-own-checks` | scan shift, reset check, BIST, clock check, workload power with pads, and views of the ECO |
 | `make eco-drc-extra` | the kit's extra DRC rules on the ECO's GDS |
