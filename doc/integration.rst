@@ -448,8 +448,8 @@ SIGNOFF PASS, but the following stand open or were not checked.
   repair added (run record eco-3), and stands open with the sign-off configuration.
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the
   final GDS (``make drc-extra``, ``make eco-drc-extra``). On the release 1.0 GDS they passed in 4 h 46 min (run
-  record drc-extra-1). They were run on the GDS of eco-1, an earlier ECO layout with 554 cells added where release
-  1.2 has 145, and not on the release 1.1 or release 1.2 GDS (run record drc-extra-2). The 926 markers where a bond
+  record drc-extra-1). They passed on the GDS of eco-1, an earlier ECO layout with 554 cells added where
+  release 1.2 has 145, and were not run on the release 1.1 or release 1.2 GDS (run record drc-extra-2). The 926 markers where a bond
   pad meets its pad cell are noted and not counted.
 * DRC and LVS treat the SRAM macros, pad cells, corner and filler cells and bond pads as black boxes.
 * The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, the ``VDD``

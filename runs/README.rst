@@ -311,11 +311,11 @@ cause, fix and figures.
      - release-1.2
    * - drc-extra-2
      - 9272607 (eco-1 GDS)
-     - the kit's extra DRC rules apart, on the GDS of eco-1
+     - the kit's extra DRC rules apart, on the GDS of eco-1, passed in 4 h 23 min
      - 
      - 
      - 
      - 
-     - see record
+     - pass
      - 
      - drc-extra-2

@@ -13,7 +13,14 @@ the release 1.2 GDS, because a second run would have ended after the working ses
 Parts
 -----
 
-At the time of writing (23:50), parts 1, 2, 3 and 5, the density, front-end, back-end and well decks had ended.
-Each reported no marker but the 926 ``Pad.fR`` markers of the back-end deck where a bond pad meets its pad cell,
-which sign-off notes and does not count, as in drc-extra-1. Parts 0 and 4, which took 4 h 41 min and 4 h 16 min on
-the release 1.0 GDS, were still running.
+Every part finished, and the run passed in 4 h 23 min (15,776 s). Part 4 ended after 3 h 44 min and part 0 last,
+each on one core. No deck reported a marker but the 926 ``Pad.fR`` markers of the back-end deck where a bond pad
+meets its pad cell, which sign-off notes and does not count, as in drc-extra-1.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 15776 s
+           note: not counted: 926 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+This passes the extra rules for the cells and wires that eco-1 and release 1.2 share, and for the ECO's own cells
+of eco-1. The 145 cells and 266 rerouted nets of release 1.2 were not checked by these rules.
