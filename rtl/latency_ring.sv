@@ -31,7 +31,7 @@ module latency_ring (
   output logic [1:0]   ro_data
 );
 
-  localparam logic [35:0] EMPTY_STUBS = {3{12'hff0}};
+  localparam logic [35:0] EMPTY_STUBS = {3{12'hfff}};
   localparam logic [5:0]  LAST_EVENT_SLOT = 6'd35;
 
   // record pipeline

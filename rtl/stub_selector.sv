@@ -24,7 +24,7 @@ module stub_selector (
   localparam int BLOCKS = 64;
   localparam int BLOCK_LEVELS = 6;
   localparam int STUBS = 3;
-  localparam logic [11:0] EMPTY_STUB = 12'hFF0;
+  localparam logic [11:0] EMPTY_STUB = 12'hFFF;
   localparam logic [17:0] IDLE_LINES = {EMPTY_STUB[5:0], EMPTY_STUB};
 
   logic [4*BLOCKS-1:0] found_padded;

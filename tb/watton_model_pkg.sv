@@ -12,7 +12,7 @@ package watton_model_pkg;
   // slots earlier, and the crossing at S2 in slot n carries crossing ID n, so that word has ID -2.
   localparam int FIRST_WORD_ID = ID_MODULUS - 2;
 
-  localparam logic [11:0] EMPTY_STUB = 12'hff0;
+  localparam logic [11:0] EMPTY_STUB = 12'hfff;
   localparam logic [35:0] EMPTY_STUB_WORD = {3{EMPTY_STUB}};
   localparam logic [79:0] EMPTY_CENTROIDS = {10{8'hff}};
   localparam logic [3:0] START_CODE = 4'b1011;
