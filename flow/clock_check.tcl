@@ -105,13 +105,19 @@ proc gated { net } {
 }
 
 # flops and their gating
+# Spare flops have their clock tied off until a change wires them in, so they are counted apart.
 set flops 0
 set behind_gate 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if { [$master getType] != "CORE" || [kind [$master getName]] == "gate" } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_flops
     continue
   }
   incr flops
@@ -140,6 +146,7 @@ foreach inst [$block getInsts] {
 set gated_pct [expr { 100.0 * $behind_gate / $flops }]
 figure flops $flops
 figure gated_flops $behind_gate
+figure spare_flops $spare_flops
 figure clock_gates $gates
 figure gated_share_pct [format %.1f $gated_pct]
 figure clock_drivers_without_parasitics [dict size $bare_drivers]

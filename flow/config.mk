@@ -66,8 +66,27 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_setup.tcl
 export LINK_RECEIVER_REGION = 450
 export PLACE_DENSITY = 0.45
-# 18 chains stitched by location after the main global placement, ahead of the repair that buffers them
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# 18 chains stitched by location after the main global placement, ahead of the repair that buffers them,
+# and then the spare cells added
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# spare cells
+# Clusters on a 200 um grid over the rows, and more in the fullest 100 um squares of the units that
+# changes are likely to reach. Each cluster holds the gates below and one scan flop.
+export SPARE_PITCH = 200
+export SPARE_DENSE_PITCH = 100
+export SPARE_DENSE = u_stub_selector:ss:6 u_latency_ring:lr:6 u_coincidence:ca:4 u_hit_map:hm:3 \
+  u_link_receiver:rx:3 u_config_ring:rr:2 u_memory_bist:bi:2
+# Rows still farther than SPARE_REACH um from every cluster get clusters of their own. The flow samples the
+# rows more coarsely than the spare check, so it aims SPARE_REACH_SAMPLE um short.
+export SPARE_REACH = 160
+export SPARE_REACH_SAMPLE = 15
+export SPARE_REACH_MAX_ADDED = 24
+export SPARE_GATES = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1 sg13g2_xnor2_1 \
+  sg13g2_a22oi_1 sg13g2_mux2_1
+export SPARE_FLOP = sg13g2_sdfrbp_1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
 
 # clock tree
 # The kit's fanout limit of 8 binds the clock buffers too. CTS_BUF_DISTANCE stays unset, since the tree

@@ -1,6 +1,13 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# spares stay where detailed placement put them
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 proc microns { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }

@@ -7,7 +7,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/watton_sf/base
 FLOW_PLACED_DEF = $(FLOW_WORK)/placed.def
 # the settings and the hooks that the flow reads up to placement; the later stages have stamps of their own
 FLOW_SOURCES = flow/config.mk $(addprefix flow/,tracks.tcl fastroute.tcl pad_ring.tcl pdn.tcl macro_place.tcl \
-  keepouts.tcl place_setup.tcl scan_swap.tcl gate_merge.tcl scan_stitch.tcl)
+  keepouts.tcl place_setup.tcl scan_swap.tcl gate_merge.tcl scan_stitch.tcl post_global_place.tcl spares.tcl)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_LEFS = $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)

@@ -16,6 +16,8 @@ SIDE_MARGIN = 26
 TITLE_HEIGHT = 30
 FOOTER_HEIGHT = 20
 LEGEND_WIDTH = 240
+SPARE = re.compile(r"^spare_([a-z]+\d+(?:x\d+)?)_")
+GRID_CLUSTER = re.compile(r"^b\d+x\d+$")
 FONT = "DejaVu Sans"
 
 UNITS = [
@@ -196,6 +198,21 @@ def pad_colour(name, master):
     return BUFFER_COLOUR
 
 
+def spare_clusters(boxes):
+    """Centre of each spare cluster, and whether it stands on the base grid."""
+    members = collections.defaultdict(list)
+    for name, (_, box) in boxes.items():
+        match = SPARE.match(name)
+        if match:
+            members[match.group(1)].append(box)
+    clusters = []
+    for cluster, cluster_boxes in sorted(members.items()):
+        x = sum((box[0] + box[2]) / 2 for box in cluster_boxes) / len(cluster_boxes)
+        y = sum((box[1] + box[3]) / 2 for box in cluster_boxes) / len(cluster_boxes)
+        clusters.append((x, y, bool(GRID_CLUSTER.match(cluster))))
+    return clusters
+
+
 def classify(boxes, instances, classes):
     """Core cells as {name: unit or None}, with flow cells as None, and the pad-ring and macro instances."""
     drivers, loads = {}, collections.defaultdict(list)
@@ -209,6 +226,8 @@ def classify(boxes, instances, classes):
     cells, pads, macros = {}, [], []
     for name, (master, box) in boxes.items():
         kind = classes.get(master, "")
+        if SPARE.match(name):
+            continue
         if SRAM.match(master):
             macros.append((name, box))
         elif kind.startswith("PAD") or master.startswith("bondpad"):
@@ -325,7 +344,14 @@ def text(x, y, string, size=12, anchor="start", weight="normal", colour="black")
             f'text-anchor="{anchor}" fill="{colour}">{string}</text>\n')
 
 
-def overlay(frame, width, height, die, core, pads, macros, points, source):
+def spare_mark(frame, x, y, on_grid):
+    cx, cy = frame.x(x), frame.y(y)
+    fill = "#f5d000" if on_grid else "#000000"
+    return (f'<rect x="{cx - 3.5:.1f}" y="{cy - 3.5:.1f}" width="7" height="7" fill="{fill}" stroke="black" '
+            f'stroke-width="1.2"/>\n')
+
+
+def overlay(frame, width, height, die, core, pads, macros, points, source, clusters):
     svg = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width}" height="{height}" '
            f'viewBox="0 0 {width} {height}">\n']
     svg.append(text(frame.left, 20, "Watton-SF floorplan", size=16, weight="bold"))
@@ -360,6 +386,10 @@ def overlay(frame, width, height, die, core, pads, macros, points, source):
         caption = f"{'ring' if label.group(1) == 'ring' else 'derandomizer'} bank {label.group(2)}" if label else name
         svg.append(text(x + w / 2, y + h / 2 + 4, caption, size=10, anchor="middle", colour="#3c2a5a"))
 
+    # spare clusters
+    for x, y, on_grid in clusters:
+        svg.append(spare_mark(frame, x, y, on_grid))
+
     # data flow
     missing = [key for pair in FLOW for key in pair if key not in points]
     if missing:
@@ -390,6 +420,13 @@ def overlay(frame, width, height, die, core, pads, macros, points, source):
         svg.append(f'<rect x="{x0}" y="{y - 11}" width="22" height="13" fill="{hex_colour(colour)}" stroke="{stroke}" '
                    f'stroke-width="0.6"/>\n')
         svg.append(text(x0 + 30, y, label, size=12))
+    if clusters:
+        for on_grid, label in ((True, "spare cluster, base grid"), (False, "spare cluster, added in a unit")):
+            y += 20
+            fill = "#f5d000" if on_grid else "#000000"
+            svg.append(f'<rect x="{x0 + 7.5}" y="{y - 8}" width="7" height="7" fill="{fill}" stroke="black" '
+                       f'stroke-width="1.2"/>\n')
+            svg.append(text(x0 + 30, y, label, size=12))
     y += 26
     svg.append(arrow((x0 - 6, y - 4), (x0 + 34, y - 4), 0))
     svg.append(text(x0 + 40, y, "data flow", size=12))
@@ -430,8 +467,9 @@ def main():
         height = TITLE_HEIGHT + SIDE_MARGIN * 2 + DIE_PIXELS + FOOTER_HEIGHT
         pixels = raster(frame, width, height, boxes, cells)
         points = centres(frame, core, boxes, cells, pads)
+        clusters = spare_clusters(boxes)
         source = os.path.relpath(args.def_file) if not os.path.isabs(args.def_file) else args.def_file
-        drawing = overlay(frame, width, height, die, core, pads, macros, points, source)
+        drawing = overlay(frame, width, height, die, core, pads, macros, points, source, clusters)
     except PictureError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
@@ -461,7 +499,7 @@ def main():
             return 1
     counts = ", ".join(f"{unit} {drawn[unit]}" for unit, _, _ in UNITS)
     print(f"{args.png}: {width} x {height} px, {len(macros)} macros, {len(pads)} pad-ring cells, "
-          f"{sum(drawn.values())} core cells ({counts}, flow cells {drawn[None]})")
+          f"{sum(drawn.values())} core cells ({counts}, flow cells {drawn[None]}), {len(clusters)} spare clusters")
     return 0
 
 

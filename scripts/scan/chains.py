@@ -150,6 +150,10 @@ def trace(instances):
     flops = {name for name, (master, _) in instances.items() if master == SCAN_FLOP}
     if not flops:
         raise NetlistError(f"no {SCAN_FLOP} in the netlist")
+
+    # spare flops stand outside the chains, held in reset with their clock tied off
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
     for port in ["test_mode", "scan_en"] + [f"hit_data[{chain}]" for chain in range(CHAINS)] \
             + [f"stub_data[{chain}]" for chain in range(CHAINS)]:
         if port not in pads:
@@ -210,6 +214,11 @@ def trace(instances):
         chain["falling_head"] = bool(edges) and edges[0] == "fall"
         if chain["flops"] and re.search(r"\.meta_q(\[\d+\])?\$", chain["flops"][-1]):
             problems.append(f"chain {index} ends on the synchronizer stage {chain['flops'][-1]}")
+    for name in sorted(spares):
+        pins = instances[name][1]
+        if any(loads.get(pins[pin]) for pin in ("Q", "Q_N") if pin in pins):
+            problems.append(f"spare flop {name} drives a load")
+    print(f"{len(spares)} spare flops left out of the chains")
     return chains, problems
 
 
