@@ -20,8 +20,9 @@ help:
 	@echo "make picture      doc/layout.png from the routed design"
 	@echo "make power-placed workload power and its ratios on the placed design"
 	@echo "make finish       clock tree, routing, GDS with seal ring and fill"
-	@echo "make signoff      release 1.1 and its ECO to the GDS, the own checks and a whole sign-off run of each"
-	@echo "make eco          the ECO of release 1.2 on the routed database of release 1.1 (needs its sign-off run)"
+	@echo "make signoff      the sources to the GDS, the own checks and a whole sign-off run"
+	@echo "make spare-check  the spare cells of the final layout against their plan"
+	@echo "make metal-trial  a metal-only change onto spare cells, on a copy of the final layout"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "make pinout       doc/pinout.rst, the pad table of the final layout checked against the interface"
 	@echo "make floorplan-picture doc/floorplan.png, the floorplan by unit from the final DEF"
@@ -117,10 +118,9 @@ include flow/power.mk
 # every landing
 .PHONY: ci
 
-# The ECO's patched copy gets its design and bench checks, its enable rules and the idle-line self-test.
-CI_STEPS := function enable-rules enable-rules-selftest synth place check-placed check-placed-selftest early check-floorplan check-floorplan-selftest \
-  equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check reset-check-placed reset-check-selftest \
-  eco-bench eco-enable-rules eco-idle-selftest
+CI_STEPS := function enable-rules enable-rules-selftest idle-selftest synth place check-placed check-placed-selftest early \
+  check-floorplan check-floorplan-selftest equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check \
+  reset-check-placed reset-check-selftest spare-check-placed spare-check-placed-selftest
 
 # make stops at the first step that fails, so reaching the end means that every step passed
 ci: $(CI_STEPS)
@@ -135,8 +135,10 @@ include flow/views.mk
 include flow/floorplan_picture.mk
 include flow/pinout.mk
 include flow/interface_slack.mk
-include flow/eco.mk
-include flow/eco_bench.mk
+include flow/idle_selftest.mk
+include flow/spares.mk
+include flow/metal_trial.mk
+include flow/spare_power.mk
 
 # the whole sign-off, from the sources to the GDS
 # The own checks of the final netlist and layout run first. The sign-off command's verdict decides the
@@ -148,7 +150,7 @@ SIGNOFF_RUN ?= build/signoff/whole
 # Every own check runs, and the list of those that failed ends the output. A missed power ratio fails
 # power-routed, and must not keep the other checks or the sign-off run from running.
 OWN_CHECKS = "scan-shift NETLIST=$(FINAL_NETLIST)" "reset-check NETLIST=$(FINAL_NETLIST)" bist-final clock-check \
-  power-routed views views-check
+  spare-check power-routed views views-check
 
 own-checks: final
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -156,17 +158,10 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
-# Release 1.1 is signed off first, since the ECO of release 1.2 starts from its routed database and repairs
-# timing on the parasitics of its sign-off run.
-ECO_SIGNOFF_RUN ?= $(SIGNOFF_RUN)-eco
-
 signoff: final
 	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=1; \
-	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; \
-	  $(MAKE) --no-print-directory eco-own-checks ECO_SPEF_RUN=$(SIGNOFF_RUN) || status=1; \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RUN) || status=1; \
-	  $(MAKE) --no-print-directory ir-map IR_RUN=$(ECO_SIGNOFF_RUN) || status=1; exit $$status
+	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; exit $$status
 
 # The kit's extra DRC rules are left out of the whole run, as at a release over 10,000 cells. They run here on
 # the final GDS alone, from a copy of the configuration with them switched on (hours, mostly on one core).

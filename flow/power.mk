@@ -30,7 +30,7 @@ POWER_LIBS := $(POWER_CELL_LIB) $(POWER_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p
   $(foreach sram,$(POWER_SRAMS),$(POWER_KIT)/sg13g2_sram/lib/$(sram)_$(POWER_CORNER).lib)
 POWER_RC := $(FLOW_PLATFORM)/setRC.tcl
 
-# the design file that names the bench, the ECO's for its patched copy
+# the design file that names the bench
 POWER_DESIGN_FILE ?= design.json
 design_key = $(shell python3 -c 'import json; d = json.load(open("$(POWER_DESIGN_FILE)")); print($(1))' 2>/dev/null)
 POWER_BENCH_TOP := $(call design_key,d["bench"]["top"])

@@ -1,32 +1,19 @@
 include = "signoff/watton_sf.limits.toml"
-name = "watton_sf-eco"
-design = "eco/design.json"
+name = "watton_sf-metal"
+design = "design.json"
 
 # the mutant proofs on a 38,000-cell core need ten times the default time, more on a busy machine
 patience = 10
 
 [files]
-synth = "build/eco/synth/watton_sf.v"
-def = "build/eco/final/watton_sf.def"
-gds = "build/eco/final/watton_sf.gds"
+synth = "build/synth/watton_sf.v"
+def = "build/metal_trial/watton_sf.def"
 
-# The ECO starts from the routed layout of release 1.1 and keeps its ports, pins, outline, clock tree and
-# placement.
+# A metal-only change keeps every cell of the routed layout in its place, fill included, and its ports, pins,
+# outline and clock tree.
 [frozen]
 start = "build/final/watton_sf.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The patch removes 55 gates of the old stub and record logic: 39 that drive nothing once it is in, and 16
-# exclusive ORs and NORs whose complementary twins take their places. They are listed here by name, and the goals
-# below hold the other figures to the patch's count.
-reason = "the cells of the old empty-stub logic, which the cone patch removes or replaces by their complementary twins"
-except = [
-  "_34451_", "_34452_", "_34453_", "_34454_", "_34464_", "_34465_", "_34466_", "_34467_", "_34477_", "_34478_",
-  "_34479_", "_34480_", "_34509_", "_34510_", "_34511_", "_34512_", "_34521_", "_34522_", "_34523_", "_34524_",
-  "_34535_", "_34536_", "_34538_", "_34539_", "_34574_", "_34575_", "_34576_", "_34577_", "_34586_", "_34587_",
-  "_34588_", "_34589_", "_53368_", "_53369_", "_53370_", "_53371_", "_53380_", "_53381_", "_53382_", "_53383_",
-  "_55020_", "_55022_", "_55024_", "_55026_", "_55514_", "_55712_", "_55900_", "_55973_", "_55979_", "_55981_",
-  "_55983_", "_55985_", "rebuffer4998", "rebuffer5004", "rebuffer9211"
-]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # As at a release, the kit's extra rules are left out over 10,000 cells. On this die they ran past 95
 # minutes in the first whole run, and were stopped there.
@@ -116,17 +103,14 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chains, their muxes ahead of the stub pads and the clock gates' test enables are added in layout; test mode is covered by the project's scan shift simulation"
 
-# ECO targets on the frozen figures, from the ECO stage's own count: the cone patch adds 81 cells, 16 of them
-# complementary twins in the places of the gates they replace, and removes 55, and the design-rule and setup
-# repairs of the new logic add 64 buffers, 145 cells in all. 266 nets lose their wires and are routed again. The
-# detailed router also rewires neighbours of those nets, so three times that count is allowed.
+# spares take over gates by wiring alone
 [[goal]]
 figure = "cells_added"
-max = 145
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 55
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -135,7 +119,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 798

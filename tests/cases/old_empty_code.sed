@@ -1,0 +1,2 @@
+s/EMPTY_STUB = 12'hFFF;/EMPTY_STUB = 12'hFF0;/
+s/EMPTY_STUBS = {3{12'hfff}};/EMPTY_STUBS = {3{12'hff0}};/
