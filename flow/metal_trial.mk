@@ -36,5 +36,7 @@ $(METAL_DIR)/watton_sf.v: $(METAL_RESULTS)/6_final.def flow/write_netlist.tcl | 
 	NETLIST_ODB=$(abspath $(METAL_RESULTS)/6_1_fill.odb) NETLIST_OUT=$(abspath $@) $(OPENROAD_EXE) -exit -no_init flow/write_netlist.tcl
 
 # the frozen layers, the logic and the routing of the trial, in a sign-off folder of its own
+# The specification's goals include the bench's throughput and latency and the die area, which only the
+# design, bench and placement groups measure. Without them the goals check stops on those figures.
 metal-trial-signoff: metal-trial final
-	signoff run $(METAL_CONFIG) --only logic,routing,goals -j $(SIGNOFF_JOBS) --out build/signoff/metal-trial
+	signoff run $(METAL_CONFIG) --only logic,routing,goals,design,bench,placement -j $(SIGNOFF_JOBS) --out build/signoff/metal-trial
