@@ -474,27 +474,40 @@ sent wherever no stub was found, in every crossing while the link receiver is no
 low. In release 1.1 its two halves differ on 12 of the 18 ``stub_data`` lines, so those lines change at every
 ``out_clk`` edge between fills. From release 1.2 both halves are all ones, and the lines hold still.
 
+Release 1.3 is a new layout of all layers with the function of release 1.2 in the sources, and with spare cells
+for later metal-only changes (Watton-SF specification, Spare cells). Nothing at the pins changes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Item
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Empty stub ``{position, bend}``
      - 12'hFF0
+     - 12'hFFF
      - 12'hFFF
    * - Empty stub word
      - 36'hFF0FF0FF0
      - 36'hFFFFFFFFF
+     - 36'hFFFFFFFFF
    * - ``stub_data`` while ``rst_n`` is low
      - 18'h30FF0
+     - 18'h3FFFF
      - 18'h3FFFF
    * - ``stub_data`` lines that change at each ``out_clk`` edge between empty crossings
      - 12
      - none
+     - none
    * - Each empty stub in bits [115:80] of an event
      - 12'hFF0
      - 12'hFFF
+     - 12'hFFF
+   * - Layout
+     - all layers
+     - cells added to the routed layout of release 1.1, all layers
+     - all layers, with 99 clusters of spare cells
 
-Pins, timing, the register ring, resets, BIST and test mode are the same in both releases.
+Pins, timing, the register ring, resets, BIST and test mode are the same in all three releases.

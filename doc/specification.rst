@@ -523,6 +523,128 @@ Floorplan
        100 um of it, and beside each of them a bank of the gates it drives. Each gate of a bank drives its own
        branch out to its registers. ``hit_clk`` has its own short tree over the link receiver
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells, so that a later change of function can be made in the metal and
+via layers alone. The mix and the count follow from two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - Gates and place
+     - Within reach of the spares
+   * - The release 1.2 change of the empty stub code
+     - 81 gates (23 OR2, 22 XNOR2, 13 AOI22, 7 XOR2, 3 NAND2, 3 NAND2B, 2 AOI21, 2 NAND4, 2 NOR2, and one each of
+       AND4, NAND3, NOR2B and OAI21) and 64 repair buffers. They fed 12 stub output registers at the east edge
+       (stub selector) and 24 write-data pins of ring banks 2 and 3 and derandomizer bank 1 (latency ring record
+       path), and 16 more gates there were swapped for their complements
+     - no. Even written by hand, the change needs an OR with the empty flag on each of about 50 changed bits, in
+       two places, against about 8 OR2 spares near each. Such a change takes all layers
+   * - A change to the next-state logic of one register in any unit
+     - one to three gates (an inverted or exclusive term, an AND-OR term, a multiplexer ahead of D), and at most
+       one new flop
+     - yes, in each of the seven units below, from the unit's own clusters and the grid around it
+
+Each cluster holds the cells below. The OR2, XNOR2, AOI22, NAND2 and NOR2 are the kinds that recur in the release
+1.2 change. The inverter with the XNOR2 makes an XOR2, and the multiplexer with its select tied serves as a buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_or2_1``, ``sg13g2_xnor2_1``,
+       ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``
+     - one each
+     - gates of a changed next-state term
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a new register, the design's own scan flop
+   * - ``sg13g2_tielo``
+     - 3
+     - the cluster's ties, at most 8 inputs each (the kit's fanout limit)
+
+The clusters stand on a grid of 200 um, centred on the core, at every point where two rows lie free of macros
+and blockages for 15 um to each side. More clusters go where the cases put their changes: in the fullest 100 um
+squares of each unit's cells after global placement, never within 50 um of another cluster. Last, wherever a
+row still lies more than 145 um from every cluster (sampled every 20 um on every fifth row), a cluster goes at
+the nearest free point. Rows under the blockage of the centre gap hold only the clock trunk's buffers and are left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Clusters
+     - Count
+   * - grid
+     - 68
+   * - stub selector, latency ring (control and record path)
+     - 6 each
+   * - coincidence array
+     - 4
+   * - hit-map builder, link receiver
+     - 3 each
+   * - register ring, memory BIST
+     - 2 each
+   * - rows farther than 145 um
+     - 5
+   * - total
+     - 99 clusters, 693 gates and 99 flops (792 cells, 2.1% of the 38,049 logic cells), and 297 tie cells
+
+No point of any row lies more than 160 um from the centre of a cluster. The spare check measures this on the
+routed DEF every 10 um along every row. Its largest figure, with the run that gave it, is in the integration notes
+(Spare cells). A cluster inside the link receiver's region joins that region's group, so that legalization
+leaves it in place.
+
+Every input is tied low through a tie cell of the cluster's own, so that a change cuts only a stub a few microns
+long. Every output is open. The spares are created after global placement with their gates, ties and nets held
+from repair, and are locked once detailed placement has put them, so repair and the clock tree builder never
+resize, buffer, move or remove them. The flops are locked but not held, because the tree builder stops at a held
+flop. The cell counts of ``make synth`` come before the spares exist, and the clock check counts the spare flops
+apart from the gated share.
+
+A spare flop has D, SCD, SCE and CLK tied low and RESET_B tied low, so it sits in reset at 0 with its clock off.
+It adds no sink to the clock tree and draws no clock power. The kit has no flop without a reset pin, and the
+design's scan flop was kept so that a change can put the flop in a chain. A change that uses the flop cuts
+RESET_B to its unit's reset, D to its logic and CLK to a leaf net of the tree beside it. The flop then joins that
+branch, its leaf gains one load, and the frozen clock tree check of that change lists the flop. No spare is on a
+clock net before such a change, so the spares leave the clock structure as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Leakage of all spares
+     - Share of idle power
+   * - slow, 1.08 V, 125 C
+     - 0.60 uW
+     -
+   * - typical, 1.20 V, 25 C
+     - 0.17 uW
+     - 0.009% of 1.868 mW
+   * - fast, 1.32 V, -40 C
+     - 0.42 uW
+     -
+
+The figures come from the cells' Liberty leakage on the final netlist (``make spare-leakage``, run signoff-8). The
+idle share compares the typical corner's leakage with the idle workload's standard-cell power of the same layout,
+which is analysed at that corner.
+
+Test access
+-----------
+
+The design has full scan. Every flop of the logic is a ``sg13g2_sdfrbp_1`` in one of 18 chains, from
+``hit_data[n]`` to ``stub_data[n]``, balanced within one flop, with the falling-edge flops at the head of each
+chain. The 99 spare flops stand outside the chains, because their inputs are tied and their outputs open until a
+change uses them. The SRAM macros are outside the chains as well and are tested by the BIST.
+
 Margins
 -------
 
