@@ -161,12 +161,11 @@ although they carry no data there.
 Sign-off figures
 ----------------
 
-The figures of release 1.2 are those of the whole sign-off run release-1.2 of the ECO layout of commit 02dcbe5,
-made by ``make signoff`` from a clean checkout, and of the own checks made on the same layout (run record eco-3).
-Release 1.1 (run signoff-7, layout of commit cd2b330) stands beside them. The slack of each interface is the worst
-over the three corners, with the corner named, as ``make interface-slack`` reads it from a run's layout and
-parasitics. For release 1.2 it read those of the sign-off run of eco-3, whose DEF is the same file as that of
-release-1.2. A later run replaces this table.
+The figures of release 1.3 are those of the whole sign-off run signoff-8 of the layout of commit 234889a in the main
+checkout, and of the own checks made on the same layout. Release 1.2 (run release-1.2, the ECO layout of commit
+02dcbe5) stands beside them. The slack of each interface is the worst over the three corners, with the corner
+named, as ``make interface-slack`` reads it from a run's layout and parasitics. The release run release-1.3 built
+the same layout from a clean checkout (run record release-1.3).
 
 .. list-table::
    :header-rows: 1
@@ -174,92 +173,92 @@ release-1.2. A later run replaces this table.
 
    * - Item
      - Limit
-     - Release 1.1, signoff-7
      - Release 1.2, release-1.2
+     - Release 1.3, signoff-8
    * - hit link inputs
      - 0
      - setup +0.261 ns (slow), hold +0.309 ns (fast)
-     - setup +0.261 ns (slow), hold +0.309 ns (fast)
+     - setup +0.191 ns (slow), hold +0.291 ns (fast)
    * - stub lines
      - 0
-     - setup +1.958 ns (slow), hold +2.368 ns (slow)
      - setup +1.959 ns (slow), hold +2.369 ns (slow)
+     - setup +1.876 ns (slow), hold +2.744 ns (slow)
    * - readout lines
      - 0
-     - setup +1.829 ns (slow), hold +2.405 ns (slow)
      - setup +1.826 ns (slow), hold +2.413 ns (slow)
+     - setup +2.093 ns (typical), hold +2.678 ns (slow)
    * - ring inputs
      - 0
      - setup +46.781 ns (slow), hold +0.628 ns (fast)
-     - setup +46.781 ns (slow), hold +0.628 ns (fast)
+     - setup +45.522 ns (slow), hold +0.723 ns (fast)
    * - ring output
      - 0
      - setup +40.829 ns (slow), hold +2.882 ns (fast)
-     - setup +40.829 ns (slow), hold +2.882 ns (fast)
+     - setup +41.356 ns (slow), hold +2.785 ns (fast)
    * - reset paths from ``rst_n`` and ``ring_rst_n``
      - 0
      - +3.054 ns and +3.571 ns (slow)
-     - +3.054 ns and +3.571 ns (slow)
+     - +3.135 ns and +3.637 ns (slow)
    * - tester inputs, shift mode
      - 0
-     - setup +8.765 ns (slow), hold +0.092 ns (fast)
      - setup +8.664 ns (slow), hold +0.092 ns (fast)
+     - setup +8.545 ns (slow), hold +0.098 ns (fast)
    * - tester outputs, shift mode
      - 0
      - setup +6.461 ns (slow), hold +2.326 ns (fast)
-     - setup +6.461 ns (slow), hold +2.326 ns (fast)
+     - setup +7.124 ns (slow), hold +2.327 ns (fast)
    * - worst path of the chip, every mode
      - 0
-     - setup +0.261 ns (func and bist, slow), hold +0.058 ns (func and shift, fast)
      - setup +0.261 ns (func and bist, slow), hold +0.059 ns (func and shift, fast)
+     - setup +0.191 ns (func and bist, slow), hold +0.062 ns (func and shift, fast)
    * - ``clk`` insertion delay from the pad, slow corner
      - 3.5 ns
-     - 2.876 ns (``make clock-check``)
      - 2.877 ns
+     - 2.803 ns (``make clock-check``)
    * - clock skew over the port registers
      - per clock, below
-     - within the limits; the figures were not read out for this run
+     - within the limits
      - below
    * - power of the full-load run
      -
-     - 43.7 mW, of which 28.2 mW in the pads and 0.8 mW in the macros
      - 42.3 mW, of which 26.9 mW in the pads and 0.8 mW in the macros
+     - 42.4 mW, of which 26.9 mW in the pads and 0.8 mW in the macros
    * - workload power, routed netlist, standard cells
      - partial load 50%, idle 15% of full load
-     - partial load 55.1%, idle 14.1% of 15.04 mW
      - partial load 54.5%, idle 12.3% of 15.07 mW
+     - partial load 54.2%, idle 12.4% of 15.09 mW
    * - pad power in idle (power table of the own checks)
      -
-     - 37.16 mW
+     - 2.87 mW
      - 2.87 mW
    * - static IR drop at full load
      - 1.6% per rail (2% at 1.25 times)
-     - ``VDD`` 4.51 mV (0.38%), ``VSS`` 5.01 mV (0.42%); 0.52% at 1.25 times
      - ``VDD`` 4.52 mV (0.38%), ``VSS`` 5.02 mV (0.42%); 0.52% at 1.25 times
+     - ``VDD`` 4.42 mV (0.37%), ``VSS`` 5.05 mV (0.42%); 0.53% at 1.25 times
    * - scan shift, final netlist
      - 18 chains
-     - 18 of 18 chains pass (``make scan-shift``)
      - 18 of 18
+     - 18 of 18 chains pass (``make scan-shift``)
    * - BIST, final netlist
      - 6 macros
-     - 6 of 6 pass in both BIST runs (``make bist-final``)
      - 6 of 6
+     - 6 of 6 pass in both BIST runs (``make bist-final``)
    * - hand-off views
      - 12 views
-     - 12 of 12 pass their check (``make views-check``)
      - 12 of 12
+     - 12 of 12 pass their check (``make views-check``)
    * - DRC and LVS, with seal ring and fill
      - clean
-     - DRC 3 of 3, LVS 23 of 23, the kit's extra DRC rules not run on this GDS
+     - DRC 3 of 3, LVS 23 of 23; the kit's extra DRC rules, see Known limits and open items
      - DRC 3 of 3, LVS 23 of 23; the kit's extra DRC rules, see Known limits and open items
 
-The skew over the port registers of each clock, from the clocks item of release-1.2, is the spread of the clock
+The skew over the port registers of each clock, from the clocks item of signoff-8, is the spread of the clock
 arrival over the registers that a port's budget reaches. The bist mode gives the func mode's figures. No register
 is over its limit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 14 15 15 15 15
+   :widths: 14 9 13 13 13 13 13 12
 
    * - Clock
      - Mode
@@ -267,35 +266,49 @@ is over its limit.
      - Slow corner
      - Typical corner
      - Fast corner
+     - Release 1.2, slow
      - Limit
    * - ``clk``
      - func
      - 40
+     - 0.178 ns
+     - 0.143 ns
+     - 0.107 ns
      - 0.224 ns
-     - 0.175 ns
-     - 0.132 ns
      - 0.5 ns
    * - ``hit_clk``
      - func
      - 422
+     - 0.538 ns
+     - 0.362 ns
+     - 0.250 ns
      - 0.505 ns
-     - 0.332 ns
-     - 0.230 ns
      - 0.75 ns
    * - ``ring_clk``
      - func
      - 121
-     - 0.043 ns
-     - 0.029 ns
+     - 0.050 ns
+     - 0.031 ns
      - 0.021 ns
+     - 0.043 ns
      - 3 ns
    * - ``clk``
      - shift
      - 6,735
+     - 0.452 ns
+     - 0.307 ns
+     - 0.207 ns
      - 0.407 ns
-     - 0.289 ns
-     - 0.208 ns
      - 1.5 ns
+
+Some figures are worse than in release 1.2: setup of the hit link inputs by 70 ps, of the stub lines by 83 ps, of
+the tester inputs by 0.12 ns and of the ring inputs by 1.26 ns (of 45.5 ns), hold of the hit link inputs by 18 ps
+and of the ring output by 97 ps, the ``hit_clk`` port skew by 33 ps, the shift skew by 45 ps and the ``VSS`` drop
+by 0.03 mV. The worst setup path runs from a ``hit_data`` pad to the scan input of a chain head in the stub
+selector, through two delay cells for shift-mode hold and 1.8 mm of wire, as in release 1.2, and the head of its
+chain sits elsewhere in the new placement. The other figures follow the new placement and clock tree, built
+again around the spare clusters (run record signoff-8). None was repaired further, since each stays inside its
+limit with margin.
 
 The power table (Workload power, written by ``make power-doc``) gives the power of each workload, standard
 cells, macros and pads apart, and the ratios. The static drop maps of both core rails follow, drawn by
@@ -313,7 +326,7 @@ Test access
 -----------
 
 Test mode (``test_mode`` at 1) clocks every flop from ``clk``, opens every clock gate through its test enable,
-bypasses the reset synchronizers and holds ``out_clk`` low. The 6,680 flops form 18 scan chains, each from a
+bypasses the reset synchronizers and holds ``out_clk`` low. The 6,735 flops of the logic form 18 scan chains, each from a
 ``hit_data`` pad to the ``stub_data`` pad of the same index, where a multiplexer on ``test_mode`` replaces the
 stub line by the chain's last flop.
 
@@ -335,11 +348,49 @@ stub line by the chain's last flop.
    * - ``rst_n``, ``ring_rst_n``
      - act on the flops directly, so both stay high while shifting
 
-Chains 0 and 1 hold 372 flops and chains 2 to 17 hold 371. Each chain starts with its falling-edge flops, so the
+Chains 0 to 2 hold 375 flops and chains 3 to 17 hold 374. The 99 spare flops are outside the chains (Spare
+cells). Each chain starts with its falling-edge flops, so the
 scan input has half a period of hold, and the rising-edge flops follow, so that no bit passes two flops in one
 cycle. The layout flow writes the order of every chain, flop by flop with its clock and edge, to
 ``scan_chains.tsv`` in its results folder (``make place``). The SRAM macros are outside the chains and are tested
 by the BIST.
+
+Spare cells
+-----------
+
+From release 1.3 the core holds 99 clusters of spare cells for changes in the metal and via layers alone. Each
+cluster has one each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_or2_1``,
+``sg13g2_xnor2_1``, ``sg13g2_a22oi_1`` and ``sg13g2_mux2_1``, one scan flop ``sg13g2_sdfrbp_1`` and three
+``sg13g2_tielo``. The spare cells' names are ``spare_CLUSTER_ROLE``: ``b03x07`` names a cluster of the base grid
+by column and line, ``ss2`` the third cluster of the stub selector, ``r0`` a cluster that a distant row needed,
+and the role is the cell's function (``nand2``, ``flop``, ``tie0``). The floorplan picture marks the clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Clusters
+   * - 200 um grid over the rows
+     - 68
+   * - stub selector, latency ring
+     - 6 each
+   * - coincidence array
+     - 4
+   * - hit-map builder, link receiver
+     - 3 each
+   * - register ring, memory BIST
+     - 2 each
+   * - rows that lay beyond the grid's reach
+     - 5
+
+Every row point lies within 150.9 um of a cluster's centre (``make spare-check``, run signoff-8). A metal-only
+change can use any spare: cut its inputs from the tie net, join them to the new logic, and connect its output.
+The spare flop sits in reset with its clock tied off. A change that uses it also connects CLK to a leaf net of the
+clock tree nearby and RESET_B to its unit's reset, and the flop then joins that leaf. The change cannot add a
+cell of another kind, a larger drive, a clock gate or a buffer for a long new wire, and a change of the size of
+release 1.2 (81 gates and 64 repair buffers in two places) does not fit in the spares near it. The trial change
+of run record metal-1 moved five gates of the stub selector and the latency ring onto spares and passed the frozen
+check against this layout.
 
 Memory BIST
 -----------
@@ -428,29 +479,25 @@ back.
 Known limits and open items
 ---------------------------
 
-The run release-1.2 on the ECO layout of commit 02dcbe5, like signoff-7 on the layout of release 1.1, ends with
-SIGNOFF PASS, but the following stand open or were not checked.
+The run signoff-8 on the release 1.3 layout, like release-1.2 and signoff-7 before it, ends with SIGNOFF PASS, but
+the following stand open or were not checked.
 
-* Partial-load power misses the specification's ratio: 54.5% of full load against 50% in release 1.2 (15.07 mW
-  full load, run record eco-3), 55.1% in release 1.1 and 56.6% in release 1.0. The ECO changes none of its
-  causes. Every workload pays a floor of about 2.1 mW in the clock tree above
-  the gates, the stub output stage and the free-running control, and above that floor partial load takes 47% of
-  full load's power for 30% of its hits, since the link receiver's inputs switch with the data and the latency
-  ring writes at every non-empty crossing (run records power-8 and power-9). The target is listed open with both
-  sign-off configurations. Idle power meets its limit (12.3% against 15% in release 1.2).
-* Idle pad power, open in release 1.1, is closed by release 1.2. In release 1.1 the empty stub word 36'hFF0FF0FF0
-  drives 12 of the 18 ``stub_data`` lines to a new value at every ``out_clk`` edge, and in idle the pads take
-  37.16 mW, more than at full load. Release 1.2 sends the empty stub as 12'hFFF (Watton-SF interface, Revisions),
-  so no line changes between empty crossings: in the idle power window the lines toggle 0 times against 13,440,
-  and the pads take 2.87 mW (run record eco-3).
-* Full-load standard-cell power of release 1.2 is 15.07 mW, 0.033 mW (0.2%) above release 1.1, against the
-  ECO's own target of no rise. The difference lies in the ECO's new gates and the 64 buffers that its timing
-  repair added (run record eco-3), and stands open with the sign-off configuration.
-* The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the
-  final GDS (``make drc-extra``, ``make eco-drc-extra``). On the release 1.0 GDS they passed in 4 h 46 min (run
-  record drc-extra-1). They passed on the GDS of eco-1, an earlier ECO layout with 554 cells added where
-  release 1.2 has 145, and were not run on the release 1.1 or release 1.2 GDS (run record drc-extra-2). The 926 markers where a bond
-  pad meets its pad cell are noted and not counted.
+* Partial-load power misses the specification's ratio: 54.2% of full load against 50% in release 1.3 (15.09 mW
+  full load, run signoff-8), 54.5% in release 1.2, 55.1% in release 1.1 and 56.6% in release 1.0. Every
+  workload pays a floor of about 2.1 mW in the clock tree above the gates, the stub output stage and the
+  free-running control, and above that floor partial load takes 47% of full load's power for 30% of its hits,
+  since the link receiver's inputs switch with the data and the latency ring writes at every non-empty crossing
+  (run records power-8 and power-9). The target is listed open with the sign-off configuration. Idle power meets
+  its limit (12.4% against 15%).
+* Full-load standard-cell power of release 1.3 is 0.014 mW above release 1.2, and idle 0.020 mW. The clock tree
+  built for the new placement takes 0.094 mW more at full load, and the repair buffers 0.168 mW less. The spares'
+  leakage is 0.17 uW (run record signoff-8).
+* The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the final
+  GDS (``make drc-extra``), see run record drc-extra-3 for the release 1.3 GDS. On the release 1.0 GDS they passed
+  in 4 h 46 min (run record drc-extra-1), and on the GDS of an earlier ECO layout of release 1.2 in 4 h 23 min (run
+  record drc-extra-2). The 926 markers where a bond pad meets its pad cell are noted and not counted.
+* The spare cells cover small changes only (Spare cells). The metal-only trial (run record metal-1) was checked
+  for the frozen layers, logic, routing and goals, and not for timing, drop, DRC or LVS, and it wrote no GDS.
 * DRC and LVS treat the SRAM macros, pad cells, corner and filler cells and bond pads as black boxes.
 * The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, the ``VDD``
   and ``VSS`` pads on the west side, so its figures are higher than with all ten core supply pads bonded. It
@@ -465,7 +512,7 @@ SIGNOFF PASS, but the following stand open or were not checked.
   every chain in simulation of the final netlist, and the chain order is not among the hand-off views.
 * The antenna check skips the inputs of the bond pads and of the output pad cells, whose LEF gives no gate area.
   The kit's own antenna deck, which traces the nets in the GDS, found no marker on the release 1.0 GDS (run record
-  drc-extra-1), and was not run on the release 1.1 or release 1.2 GDS.
+  drc-extra-1), and was not run on the GDS of later releases.
   The router's checker skips some enclosure rules of the LEF, and holds nets with a non-default rule to the LEF's
   spacing rather than to that rule's.
 * The 22 pad pins that face the board have their load held to the range of their delay tables, and their slew is

@@ -319,3 +319,23 @@ cause, fix and figures.
      - pass
      - 
      - drc-extra-2
+   * - signoff-8
+     - 234889a
+     - release 1.3 with 99 spare clusters, whole run in the main checkout, SIGNOFF PASS, partial-load ratio open
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - signoff-8
+   * - metal-1
+     - 9ebe613, on the layout of signoff-8
+     - metal-only trial, five gates onto spares, frozen 6 of 6 and goals 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 861,677 um2
+     - metal-1
