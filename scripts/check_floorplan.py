@@ -353,6 +353,10 @@ def check_scan(design, macros, port_of):
     report("scan", flops and not others, f"{len(flops)} flops on {SCAN_FLOP}"
            + (f"; other flops remain: {', '.join(others)}" if others else ""))
 
+    # spare flops stand outside the chains, their scan pins tied off, and the spare check holds them to that
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
+
     net_of = {}
     loads = defaultdict(list)
     driver = {}
@@ -419,6 +423,7 @@ def check_scan(design, macros, port_of):
     balanced = lengths and max(lengths) - min(lengths) <= 1
     report("chains", not broken and balanced and len(seen) == len(flops),
            f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops cover {len(seen)} of {len(flops)}"
+           + f" ({len(spares)} spare flops apart)"
            + (f"; broken chains {broken}" if broken else ""))
 
 
