@@ -54,7 +54,7 @@ SCAN_SHIFT = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-
 
 scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_ORDER) | sim-tools
 	mkdir -p $(SCAN_SELFTEST)
-	python3 tests/cases/spoil_netlist.py --cells . --count 1 --pin SCD --value "1'b0" \
+	python3 tests/cases/spoil_netlist.py --cells u_core --count 1 --pin SCD --value "1'b0" \
 	  $(SCAN_NETLIST) $(SCAN_SELFTEST)/chain_cut.v
 	! python3 scripts/scan/chains.py --netlist $(SCAN_SELFTEST)/chain_cut.v --order $(SCAN_ORDER) \
 	  --package $(SCAN_SELFTEST)/chain_cut.sv > $(SCAN_SELFTEST)/chain_cut.log
