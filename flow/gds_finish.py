@@ -199,7 +199,11 @@ def main():
             part = db.Layout()
             part.read(path)
             top.copy_tree(part.top_cell())
-        layout.write(args.output)
+
+        # Without time stamps the GDS of a build is the same file every time, so its checksum names the layout.
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        layout.write(args.output, options)
 
     layers = [("Activ", (1, 0)), ("GatPoly", (5, 0))] + [(name, METALS[name][0]) for name in METALS]
     with multiprocessing.Pool(args.jobs) as pool:
