@@ -339,3 +339,13 @@ cause, fix and figures.
      - 0
      - 861,677 um2
      - metal-1
+   * - release-1.3
+     - bcfa05f (tag ``v1.3``)
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, the same DEF, netlist and GDS as signoff-8's layout, partial-load ratio open
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - release-1.3
