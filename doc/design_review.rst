@@ -369,3 +369,40 @@ found while the ECO was built.
        routes that drive them alone, and those 16 get the complementary twin of their old gate in its place. The
        rise fell to 0.033 mW, in the new gates and their 64 buffers, and stands open
      - eco-1, eco-2, eco-3 (``signoff/pending``: ``eco_full_load_power``)
+
+Review of the release 1.3 spare cells
+-------------------------------------
+
+The spare cells of release 1.3 (Watton-SF specification, Spare cells) hold their clock pins on tie cells and are
+on no clock net, so the clock tree has the sinks of release 1.2 and no spare adds a sink or a branch. The spares
+were therefore not given a review of the clock structure. A change that later wires a spare flop to a leaf net
+will need one. The points below were found while the spares were built, by the spare check and by ``make ci`` in a
+clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare clusters inside the link receiver's region were pushed out of it by legalization, up to 252 um
+       from their points, and split
+     - high
+     - A cluster inside a region joins that region's group
+     - spare check, placement rule (signoff-8)
+   * - S2
+     - The base grid started half a pitch from the south-west corner and left a strip of about 290 um along the
+       east and north edges without a cluster. Centred, it still left rows under the ring banks 292 um from one
+     - medium
+     - The grid is centred on the core, and rows beyond the reach get clusters of their own
+     - spare check, reach rule: 150.9 um (signoff-8)
+   * - S3
+     - The floorplan check and the scan self-test took the spare flops for flops of the chains: the first counted
+       them as missing from the chains, the second cut the scan input of a spare
+     - medium
+     - Both leave the spare flops apart, as the scan shift and the clock check do
+     - ``make ci``: check-floorplan and scan-shift-selftest
