@@ -493,7 +493,9 @@ the following stand open or were not checked.
   built for the new placement takes 0.094 mW more at full load, and the repair buffers 0.168 mW less. The spares'
   leakage is 0.17 uW (run record signoff-8).
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the final
-  GDS (``make drc-extra``), see run record drc-extra-3 for the release 1.3 GDS. On the release 1.0 GDS they passed
+  GDS (``make drc-extra``). On release 1.3 they passed in 4 h 14 min on a GDS of the same layout that differs from
+  the released file only in its time stamps, and were not run on the released file itself (run record
+  drc-extra-3). On the release 1.0 GDS they passed
   in 4 h 46 min (run record drc-extra-1), and on the GDS of an earlier ECO layout of release 1.2 in 4 h 23 min (run
   record drc-extra-2). The 926 markers where a bond pad meets its pad cell are noted and not counted.
 * The spare cells cover small changes only (Spare cells). The metal-only trial (run record metal-1) was checked

@@ -349,3 +349,13 @@ cause, fix and figures.
      - pass
      - 861,677 um2
      - release-1.3
+   * - drc-extra-3
+     - 234889a (GDS with time stamps)
+     - the kit's extra DRC rules apart, passed in 4 h 14 min; the released GDS differs only in its time stamps
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
+     - drc-extra-3

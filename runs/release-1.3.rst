@@ -75,3 +75,12 @@ passed``).
 The port skew of every clock and the interface slacks are in the Watton-SF integration notes (Sign-off figures).
 ``signoff run --release`` was not run, since an item is open. The kit's extra DRC rules were not run on this GDS
 (run record drc-extra-3).
+
+Release 1.2 rebuilt
+-------------------
+
+To confirm that the head's changes leave the earlier releases buildable, ``make signoff
+SIGNOFF_RUN=build/signoff/release`` ran again in a fresh clone of commit c9cb4d8 (release 1.2), with an empty build
+folder and an empty HOME, in 76 min. Both configurations gave SIGNOFF PASS (release 1.1 with 29 passed, the ECO
+with 30), the ECO's DEF has the sha256 of release-1.2 (``6e2daccc``) and the release 1.1 netlist that of
+signoff-7 (``ab46dc10``). Releases 1.0 and 1.1 were not rebuilt this time.
