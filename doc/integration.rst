@@ -73,7 +73,8 @@ Power-up and reset
    crossing phase.
 6. Send a resync, so that every chip of the module counts the same crossing IDs. Resyncs must be at least 512
    crossings apart.
-7. Read the status (Status reads) and check ``link_running`` at 1 and ``link_error`` at 0.
+7. Read the status (Status reads) and check ``link_running`` at 1 and ``link_error`` at 0. From release 1.4 the
+   read also clears ``link_error``, so each later read shows only the errors since the one before.
 
 The configuration is kept through ``rst_n``, so a core reset alone needs steps 5 to 7. Triggers in the first 512
 crossings after ``rst_n`` refer to crossings before the release and read out as empty events. The outcome of a
@@ -115,11 +116,23 @@ Status reads
 
 A load copies the configuration bits of the chain into the chip and, once the core has answered, the status into
 the chain. The status is read by shifting the whole chain out after a load of four ``ring_clk`` cycles, which
-returns a status at most one transfer old. While it shifts the status out, the master shifts the same
+returns the status that the core took in answer to that load. While it shifts the status out, the master shifts the same
 configuration back in, because the next load takes whatever configuration the chain then holds.
 
 ``link_error`` set means that a word was lost or ``hit_clk`` stopped or slipped. The chip has then restarted its
-link by itself, and ``restart_count`` tells how often. ``dropped_count`` counts the triggers dropped for a full
+link by itself, and ``restart_count`` tells how often.
+
+Up to release 1.3 the flag stays set until ``rst_n``. From release 1.4 the core's answer to each load clears it,
+in the clock in which it takes the snapshot, and the snapshot shows the flag as it stood before. A set flag then
+means an error since the previous read, also after ``restart_count`` has saturated at 15, and no core reset is
+needed to clear it. An error in the clock of the snapshot is kept and shows at the next read. Event bit 139 marks
+the events from an error until the next read, so the master can tell which events came after it. Every load is a
+read of the flag, a configuration write or a BIST poll too, so the master must look at bit 0 of every status
+that it shifts out. An error is lost when a load lasts fewer than four ``ring_clk`` cycles, or when ``ring_rst_n``
+falls between a load and the shift that reads its status. ``restart_count`` still counts it, so the master
+should compare it with the value of the previous read. With ``hit_clk`` stopped the receiver keeps measuring,
+so after the first read the status shows ``link_error`` 0 and ``link_running`` 0. ``link_running`` at 0 after
+start-up means that the link is down, whatever ``link_error`` shows. Every outcome is listed in the Watton-SF interface (Register ring, Status reads). ``dropped_count`` counts the triggers dropped for a full
 derandomizer or a traffic hold. ``measured_read_phase`` should be the same after every reset of a given board.
 
 Port timing

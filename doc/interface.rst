@@ -232,7 +232,7 @@ lines are 0. The next queued event follows the previous one with no gap.
    * - [143:140]
      - start code, binary 1011
    * - [139]
-     - link error flag, as it stood when the trigger was decoded
+     - link error flag, as it stood when the trigger was decoded (``link_error``, see Register ring)
    * - [138]
      - dropped: one or more triggers were dropped since the previous event was accepted
    * - [137]
@@ -271,8 +271,8 @@ leaves on ``ring_out``. Bit 0 is on ``ring_out`` from the start, so the master r
 On a rising ``ring_clk`` edge with ``ring_load`` high the chain does not shift. On the first such edge of a load
 pulse, the configuration bits of the chain are copied into the shadow registers and a transfer to the core is
 started. On each such edge the status bits of the chain are loaded from the core's status, once the core has
-answered the transfer. ``ring_load`` must stay high for four ``ring_clk`` cycles, after which the status in the
-chain is at most one transfer old and the configuration reads back as written. The new configuration is in use
+answered the transfer. ``ring_load`` must stay high for four ``ring_clk`` cycles, after which the chain holds
+the status that the core took in answer to this load and the configuration reads back as written. The new configuration is in use
 from a crossing boundary within 1 us of the first load edge, and every crossing uses one configuration for all of
 its stages.
 
@@ -357,12 +357,64 @@ its stages.
      - ``link_error``
      - status
      - 0
-     - sticky: set when a word was lost or the ``hit_clk`` stopped or slipped, cleared only by ``rst_n``
+     - set when a word was lost or the ``hit_clk`` stopped or slipped. Cleared by ``rst_n``, and from release
+       1.4 by each status read (see Status reads)
 
 Status bits in the chain are ordinary shift bits between loads: what is shifted into them is overwritten by the
 next load and has no effect. The configuration is held in the shadow registers and in the core's copy, which keep
 their values through ``rst_n``. ``ring_rst_n`` returns the chain, the shadow registers and the core's copy to the
 reset values above.
+
+Status reads
+~~~~~~~~~~~~
+
+The core answers each load pulse once, in the ``clk`` cycle in which it takes the status snapshot. From release 1.4
+that cycle also clears ``link_error``. The snapshot holds the flag as it stood before the clear, so every link
+error since the previous load shows in exactly one status, the one that this load brings into the chain. Every load
+is therefore a read of the flag, a configuration write and a BIST poll included, and the master must look at bit 0
+of every status that it shifts out. ``restart_count``, ``dropped_count`` and the other status fields are not
+changed by a read. In release 1.3 and earlier ``link_error`` stays set until ``rst_n``.
+
+Event bit 139 follows ``link_error``, and so marks the events whose triggers are decoded between an error and the
+next status read. A trigger reads the crossing 512 crossings (12.8 us) back, so the empty events of the crossings
+lost in a restart are decoded up to 12.8 us after the error. A status read within that time leaves those events
+unmarked, and the master must then tell them by their crossing IDs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome from release 1.4
+   * - Link error in the ``clk`` cycle of the snapshot
+     - The error wins over the clear. The snapshot shows the flag as it stood before (0 if there was no earlier
+       error since the previous read), the flag is set after that cycle, and the next read shows 1
+   * - Link error during the four ``ring_clk`` cycles of a load, before the core's answer
+     - The snapshot shows 1 and the flag is cleared
+   * - Link error during the load, after the core's answer
+     - The flag is set and kept. The chain of this load already holds the snapshot, so the next read shows 1
+   * - Load shorter than four ``ring_clk`` cycles
+     - The chain can still hold the previous snapshot. The flag was cleared by this load's answer, and the next
+       full load replaces that snapshot before it can be shifted out, so the error is lost. Loads must last four
+       cycles
+   * - ``ring_rst_n`` low after a load and before its status is shifted out
+     - The chain and the snapshot are reset after the flag was cleared, so the error is lost. Only
+       ``restart_count`` keeps a trace of it
+   * - Load while ``rst_n`` is low
+     - The core answers at once. The flag is held at 0 by the reset, so the snapshot shows 0 and the clear has no
+       effect
+   * - ``ring_rst_n`` low alone
+     - The transfer logic is reset and the core takes no snapshot, so the flag is neither read nor cleared. The
+       first load after the release reads it
+   * - Read while the link receiver restarts
+     - The snapshot shows ``link_error`` 1 and ``link_running`` 0, and the flag is cleared while the restart goes
+       on. The restart's end does not set the flag. Only a new error does, and ``restart_count`` counts each
+       restart as before. While ``hit_clk`` stays stopped the receiver keeps measuring and makes no read, so
+       later reads show ``link_error`` 0 with ``link_running`` 0
+   * - Test mode
+     - In capture cycles the flag follows the same rule. With ``scan_en`` at 1 its register shifts in its chain
+       like every other, and the value after a scan test means nothing. ``rst_n`` must follow test mode before
+       normal operation, as in every release
 
 Resets
 ------
@@ -477,6 +529,11 @@ low. In release 1.1 its two halves differ on 12 of the 18 ``stub_data`` lines, s
 Release 1.3 is a new layout of all layers with the function of release 1.2 in the sources, and with spare cells
 for later metal-only changes (Watton-SF specification, Spare cells). Nothing at the pins changes.
 
+Release 1.4 is a metal-only change of release 1.3: a status read clears ``link_error`` (Register ring, Status
+reads). A module whose hit link slips now and then can then see each new error after ``restart_count`` has
+saturated, clear the flag without a core reset, and tell from event bit 139 which events came after an error.
+Only the metal and via masks change.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -485,29 +542,47 @@ for later metal-only changes (Watton-SF specification, Spare cells). Nothing at 
      - Release 1.1
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - Empty stub ``{position, bend}``
      - 12'hFF0
+     - 12'hFFF
      - 12'hFFF
      - 12'hFFF
    * - Empty stub word
      - 36'hFF0FF0FF0
      - 36'hFFFFFFFFF
      - 36'hFFFFFFFFF
+     - 36'hFFFFFFFFF
    * - ``stub_data`` while ``rst_n`` is low
      - 18'h30FF0
+     - 18'h3FFFF
      - 18'h3FFFF
      - 18'h3FFFF
    * - ``stub_data`` lines that change at each ``out_clk`` edge between empty crossings
      - 12
      - none
      - none
+     - none
+   * - ``link_error`` cleared by
+     - ``rst_n``
+     - ``rst_n``
+     - ``rst_n``
+     - ``rst_n`` and each status read
+   * - Event bit 139 set
+     - from a link error until ``rst_n``
+     - from a link error until ``rst_n``
+     - from a link error until ``rst_n``
+     - from a link error until the next status read
    * - Each empty stub in bits [115:80] of an event
      - 12'hFF0
+     - 12'hFFF
      - 12'hFFF
      - 12'hFFF
    * - Layout
      - all layers
      - cells added to the routed layout of release 1.1, all layers
      - all layers, with 99 clusters of spare cells
+     - metal and via layers of release 1.3 changed, two spare cells used
 
-Pins, timing, the register ring, resets, BIST and test mode are the same in all three releases.
+Pins, timing, the resets, BIST and test mode are the same in all four releases. The register ring differs only in
+the clearing of ``link_error``.

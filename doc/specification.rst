@@ -169,8 +169,8 @@ one clock whichever way the synchronizer resolved. At phase r it checks that exa
 the newest entry, and S1 loads that entry at the following phase 0. A word with the valid flag at 0 enters S1 as
 an empty crossing with an idle command. The first read takes the newest word, so no backlog is left.
 
-A level other than one at a read (``hit_clk`` stopped, restarted or slipped) sets the sticky ``link_error``,
-counts a restart, stops the reads and starts a new eight-crossing measurement that counts only crossings in which
+A level other than one at a read (``hit_clk`` stopped, restarted or slipped) sets ``link_error``, counts a
+restart, stops the reads and starts a new eight-crossing measurement that counts only crossings in which
 the pointer moved. The reads then restart with the newest word. The ring register ``read_phase_override`` can
 replace the measured phase.
 
@@ -287,6 +287,11 @@ it takes a snapshot of the status and flips an acknowledge toggle. The ring side
 and, on each load edge at which it matches the request, loads the status bits of the chain from the snapshot.
 The shadow registers cannot change until the next load pulse, at least five ``ring_clk`` cycles later, and the
 snapshot holds until the next request, so both crossings are qualified by a synchronized toggle.
+
+From release 1.4 the clock of the snapshot (``transfer_now_q``) also clears ``link_error`` in the link
+receiver. A failed read in the same clock takes precedence and sets the flag. The snapshot therefore holds the
+flag as it stood before the clear, and an error in that clock shows at the next read. Both registers are in the
+``clk`` domain, so the clear is an ordinary one-cycle path.
 
 The toggle synchronizer, edge detector, acknowledge and copy control of the core side are reset only from
 ``ring_rst_n``. Had they been reset by ``rst_n``, two loads made while the core was held in reset would have left
