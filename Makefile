@@ -118,7 +118,7 @@ include flow/power.mk
 # every landing
 .PHONY: ci
 
-CI_STEPS := function enable-rules enable-rules-selftest idle-selftest synth place check-placed check-placed-selftest early \
+CI_STEPS := function enable-rules enable-rules-selftest idle-selftest eco-bench eco-bench-selftest synth place check-placed check-placed-selftest early \
   check-floorplan check-floorplan-selftest equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check \
   reset-check-placed reset-check-selftest spare-check-placed spare-check-placed-selftest
 
@@ -138,6 +138,7 @@ include flow/interface_slack.mk
 include flow/idle_selftest.mk
 include flow/spares.mk
 include flow/metal_trial.mk
+include flow/eco.mk
 include flow/spare_power.mk
 
 # the whole sign-off, from the sources to the GDS
