@@ -5,10 +5,10 @@ SPARE_NETLIST ?= $(FINAL_NETLIST)
 SPARE_OPTIONS ?=
 SPARE_SPOIL_CLUSTER = b03x03
 
-# $(call spare_check,DEF,LOG)
+# $(call spare_check,DEF,LOG[,OPTIONS])
 define spare_check
 python3 scripts/spares/check_spares.py --def $(1) --netlist $(SPARE_NETLIST) --config flow/config.mk \
-  --lef $(FLOW_LEFS) $(SPARE_OPTIONS) > $(2) 2>&1
+  --lef $(FLOW_LEFS) $(SPARE_OPTIONS) $(3) > $(2) 2>&1
 endef
 
 .PHONY: spare-check spare-check-selftest
@@ -38,8 +38,12 @@ spare-check-selftest: $(SPARE_DEF) $(SPARE_NETLIST)
 	  || { cat $(SPARE_DIR)/floating_input.log; echo "check_spares passed a floating spare input" >&2; exit 1; }
 	@grep "^FAIL ties: .*spare_$(SPARE_SPOIL_CLUSTER)_[a-z0-9]* [A-Z0-9_]* unconnected" $(SPARE_DIR)/floating_input.log \
 	  || { cat $(SPARE_DIR)/floating_input.log; echo "check_spares missed the floating input" >&2; exit 1; }
+	@! $(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/listed_free.log,--used spare_$(SPARE_SPOIL_CLUSTER)_inv) \
+	  || { cat $(SPARE_DIR)/listed_free.log; echo "check_spares passed a free spare listed as used" >&2; exit 1; }
+	@grep "^FAIL used: .*spare_$(SPARE_SPOIL_CLUSTER)_inv" $(SPARE_DIR)/listed_free.log \
+	  || { cat $(SPARE_DIR)/listed_free.log; echo "check_spares missed the free spare listed as used" >&2; exit 1; }
 	@rm -f $(SPARE_DIR)/no_cluster.def $(SPARE_DIR)/floating_input.def
-	@echo "check_spares caught the lost cluster and the floating input"
+	@echo "check_spares caught the lost cluster, the floating input and a free spare listed as used"
 
 # the same on the placed design, for CI
 .PHONY: spare-check-placed spare-check-placed-selftest

@@ -203,6 +203,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--placed", action="store_true")
+    # spares that a metal-only change has put to work, which leave the free inventory
+    parser.add_argument("--used", nargs="*", default=[])
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -249,6 +251,7 @@ def main():
             strays.append(name)
     spares = {name for members in clusters.values() for name in members.values()}
     cluster_of = {name: cluster for cluster, members in clusters.items() for name in members.values()}
+    used = set(args.used)
 
     def kind(cluster):
         if cluster.startswith("b") and cluster[1:3].isdigit():
@@ -341,7 +344,7 @@ def main():
             if foreign:
                 problems.append(f"{net} reaches {listed(foreign)}")
         for role, name in members.items():
-            if role.startswith("tie"):
+            if role.startswith("tie") or name in used:
                 continue
             for pin in signal_pins(macros, components[name]["master"], "INPUT"):
                 net = pin_net.get((name, pin))
@@ -354,7 +357,7 @@ def main():
 
     # 4 open outputs
     problems = []
-    for name in sorted(spares):
+    for name in sorted(spares - used):
         if name.rsplit("_", 1)[1].startswith("tie"):
             continue
         for pin in signal_pins(macros, components[name]["master"], "OUTPUT"):
@@ -367,7 +370,7 @@ def main():
 
     # 5 scan
     problems = []
-    flops = sorted(members["flop"] for members in clusters.values() if "flop" in members)
+    flops = sorted(members["flop"] for members in clusters.values() if "flop" in members and members["flop"] not in used)
     for name in flops:
         cluster = cluster_of[name]
         listed_pins = netlist.get(name, {}).get("pins", {})
@@ -393,7 +396,7 @@ def main():
                if plan.get(name.rsplit("_", 1)[1], components[name]["master"]) != components[name]["master"]]
     if resized:
         problems.append(f"spares off their planned master: {listed(resized)}")
-    spare_nets = {net for terminal, net in pin_net.items() if terminal[0] in spares}
+    spare_nets = {net for terminal, net in pin_net.items() if terminal[0] in spares - used}
     spare_nets |= {net for net in design["nets"] if net.startswith("spare_")}
     renamed = sorted(net for net in spare_nets if net not in tie_nets)
     if renamed:
@@ -483,10 +486,41 @@ def main():
             limit = float(settings["SPARE_REACH"])
             report("reach", worst[0] <= limit, f"the farthest row point is {figure}, limit {limit:g} um")
 
+    # 9 used
+    if used:
+        problems = []
+        unknown = sorted(used - spares)
+        if unknown:
+            problems.append(f"not spares of the plan: {listed(unknown)}")
+        idle = []
+        for name in sorted(used & spares):
+            if name.rsplit("_", 1)[1].startswith("tie"):
+                problems.append(f"{name} is a tie cell")
+                continue
+            outputs = [pin for pin in signal_pins(macros, components[name]["master"], "OUTPUT")
+                       if (name, pin) in pin_net]
+            inputs = [pin for pin in signal_pins(macros, components[name]["master"], "INPUT")
+                      if tie_nets.get(pin_net.get((name, pin))) is None]
+            if not outputs or not inputs:
+                idle.append(name)
+        if idle:
+            problems.append(f"listed as used but still tied off or driving nothing: {listed(idle)}")
+        verdict("used", f"{len(used)} spares used: {listed(used)}", problems,
+                "each drives a net and reads a net other than its ties")
+        print("spares left in the clusters that gave some")
+        for cluster in sorted({cluster_of[name] for name in used & spares}):
+            members = clusters[cluster]
+            left = sorted(role for role, name in members.items() if name not in used and not role.startswith("tie"))
+            taken = sorted(role for role, name in members.items() if name in used)
+            print(f"  {cluster:<8} used {', '.join(taken):<12} left {', '.join(left)}")
+        untouched = len([cluster for cluster in clusters if not set(clusters[cluster].values()) & used])
+        print(f"  {untouched} other clusters keep every spare")
+
     # tally
     masters = Counter(components[name]["master"] for name in spares)
     kinds = Counter(kind(cluster) for cluster in clusters)
     logic = sum(count for master, count in masters.items() if master != tie)
+    free = logic - len(used & spares)
     print("spare cells by master")
     for master, count in sorted(masters.items()):
         print(f"  {master:<20} {count:>5}")
@@ -495,7 +529,7 @@ def main():
     for key, (unit, _) in dense.items():
         print(f"  {unit:<20} {kinds[key]:>5}")
     print(f"  {'reach':<20} {kinds['reach']:>5}")
-    print(f"spare logic cells      {logic:>5} (gates and flops, {masters[tie]} ties apart)")
+    print(f"spare logic cells      {logic:>5} (gates and flops, {masters[tie]} ties apart), {free} free")
     print(f"{len(failures)} failed" if failures else "spares hold to the plan")
     return 1 if failures else 0
 
