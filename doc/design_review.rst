@@ -406,3 +406,87 @@ clean checkout.
      - medium
      - Both leave the spare flops apart, as the scan shift and the clock check do
      - ``make ci``: check-floorplan and scan-shift-selftest
+
+Review of the release 1.4 change
+--------------------------------
+
+Release 1.4 clears ``link_error`` at each status read (Watton-SF interface, Register ring, Status reads). Before
+the ECO was built, a reviewer with no part in the change worked the cases through the RTL patch and the planned
+spare wiring, by reading and with a directed bench on the patched RTL and on the ECO netlist. The new path joins
+two registers of the ungated ``clk`` tree and adds no clock gate, enable or sink, so the change was not given a
+review of the clock structure. The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Every load now clears the flag. A configuration write, or a BIST poll whose status bit 0 is not looked at,
+       followed by a status read shows ``link_error`` 0 with ``restart_count`` counted
+     - medium
+     - None in the chip, since the rule asks for it. The interface and the integration notes state that every
+       load is a read of the flag and that the master compares ``restart_count`` with its last value
+     - ``status_clear`` bench run: a load whose status is not looked at, then a read
+   * - L2
+     - ``ring_rst_n`` between a load and the shift of its status resets the chain and the snapshot after the
+       flag was cleared, so the error is lost, where release 1.3 shows it
+     - medium
+     - Stated in the interface (Status reads) as a loss, with ``restart_count`` as the trace
+     - ``status_clear`` bench run: the loss is expected and checked
+   * - L3
+     - A trigger reads the crossing 512 crossings (12.8 us) back, so the empty events of the crossings lost in a
+       restart are decoded after a status read that comes within 12.8 us of the error, and carry bit 139 at 0
+     - medium
+     - None in the chip: bit 139 follows the flag, as the rule asks. The interface states the window and that
+       the master tells those events by their crossing IDs
+     - ``status_clear`` bench run: events flagged between the error and the read, and not after it
+   * - L4
+     - The status documents still read "at most one transfer old". Under the new rule a load of fewer than four
+       ``ring_clk`` cycles takes a snapshot and clears the flag, and the next full load replaces that snapshot
+       before it is shifted out, so the error is lost
+     - low
+     - The interface and the integration notes require four cycles and state the loss
+     - ``status_clear`` bench run: a one-cycle load, then a read
+   * - L5
+     - With ``hit_clk`` left stopped the receiver keeps measuring and makes no read, so after the first read
+       the status shows ``link_error`` 0 and ``link_running`` 0 while the link is down
+     - low
+     - The integration notes state that ``link_running`` at 0 after start-up means the link is down
+     - ``status_clear`` bench run: two reads with ``hit_clk`` stopped
+   * - L6
+     - At review the model and the bench still expected a sticky flag, so the release bench's resync run failed
+       on the patched RTL, and the documents described the old rule
+     - medium
+     - The model and bench patch and the documents of release 1.4
+     - ``make eco-bench`` in CI, every bench run on the patched RTL
+   * - L7
+     - None: an error in the clock of the snapshot. The error takes precedence, the snapshot shows the flag as
+       before, and the next read shows 1. A bench mutant that clears one clock late trips neither RTL assertion
+       and is caught by the bench alone
+     - none
+     - The RTL assertions ``error_not_lost`` and ``status_read_clears``
+     - ``status_clear`` sweep of the load against the error, which reaches the same clock
+   * - L8
+     - None: ``ring_rst_n`` alone. The request and acknowledge toggles are both reset, a synchronizer race can
+       set ``transfer_now_q`` at most on the edge at which the reset reaches it, and no snapshot or clear follows.
+       40 ring resets at offsets across the ``clk`` period gave no transfer
+     - none
+     - None needed
+     - ``status_clear`` bench run: ring reset, then a read that shows 1
+   * - L9
+     - None: a load while ``rst_n`` is low. The core reset holds the flag at 0 and the clear has no effect
+     - none
+     - None needed
+     - ``status_clear`` bench run
+   * - L10
+     - None: scan and timing. The flag's scan pins and clock are unchanged and the mux sits on its D pin alone.
+       The new path from ``transfer_now_q`` has 5.8 ns of setup slack on estimated wires, and the inverter drives
+       721 um at 0.83 ns of slew
+     - none
+     - None needed
+     - ECO scan shift 18 of 18, whole sign-off run of the ECO configuration

@@ -1,5 +1,5 @@
 diff --git a/tb/watton_model_pkg.sv b/tb/watton_model_pkg.sv
-index ebaf717..1765276 100644
+index ebaf717..9baa17f 100644
 --- a/tb/watton_model_pkg.sv
 +++ b/tb/watton_model_pkg.sv
 @@ -216,9 +216,18 @@ package watton_model_pkg;
@@ -21,12 +21,13 @@ index ebaf717..1765276 100644
      bit           has_alternative;
      logic [143:0] alternative;
      bit           id_needs_base;
-@@ -274,8 +283,11 @@ package watton_model_pkg;
+@@ -274,8 +283,12 @@ package watton_model_pkg;
      bit anchored;
      int anchor;
  
 -    real link_error_since;
      real link_stops[$];
++    real link_resumes[$];
 +    real error_delay;
 +    real transfer_delay;
 +    status_read_t status_reads[$];
@@ -34,7 +35,7 @@ index ebaf717..1765276 100644
      real relock_from;
      int unlocked_at;
      real unlocked_launch;
-@@ -308,9 +320,11 @@ package watton_model_pkg;
+@@ -308,9 +321,11 @@ package watton_model_pkg;
        in_reset = 1;
        first_slot = -1;
        last_slot = -1;
@@ -47,16 +48,20 @@ index ebaf717..1765276 100644
      endfunction
  
      function void fail(string category, string message);
-@@ -354,8 +368,6 @@ package watton_model_pkg;
+@@ -352,10 +367,9 @@ package watton_model_pkg;
+         sent.delete(key - 2000);
+     endfunction
  
-     function void link_stop(real time_ns);
+-    function void link_stop(real time_ns);
++    function void link_stop(real time_ns, real length = 0.0);
        link_stops.push_back(time_ns);
 -      if (link_error_since > time_ns)
 -        link_error_since = time_ns;
++      link_resumes.push_back(time_ns + length);
      endfunction
  
      // after a phase slip the latency is found again and held to the table for the new phase
-@@ -364,9 +376,14 @@ package watton_model_pkg;
+@@ -364,9 +378,14 @@ package watton_model_pkg;
        relock_from = time_ns;
      endfunction
  
@@ -72,7 +77,7 @@ index ebaf717..1765276 100644
        epoch.setting = setting;
        epoch.earliest = time_ns;
        epoch.latest = time_ns + 1000.0;
-@@ -376,6 +393,9 @@ package watton_model_pkg;
+@@ -376,6 +395,9 @@ package watton_model_pkg;
  
      function void ring_reset(real time_ns);
        config_epoch_t epoch;
@@ -82,16 +87,17 @@ index ebaf717..1765276 100644
        epoch.setting = reset_config();
        epoch.earliest = time_ns + 2.0 * period - 0.01;
        epoch.latest = time_ns + 5.0 * period + 0.01;
-@@ -416,7 +436,7 @@ package watton_model_pkg;
+@@ -416,7 +438,8 @@ package watton_model_pkg;
        observed.delete();
        drop_times.delete();
        link_stops.delete();
 -      link_error_since = 1.0e30;
++      link_resumes.delete();
 +      status_reads.delete();
        relock_from = 1.0e30;
        accepted = 0;
        dropped_total = 0;
-@@ -791,6 +811,7 @@ package watton_model_pkg;
+@@ -791,6 +814,7 @@ package watton_model_pkg;
        expected_event_t event_expected;
        logic [7:0] count;
        bit link_error;
@@ -99,7 +105,7 @@ index ebaf717..1765276 100644
  
        if (hold) begin
          drop(stage2);
-@@ -813,7 +834,10 @@ package watton_model_pkg;
+@@ -813,7 +837,10 @@ package watton_model_pkg;
          event_starts.pop_front();
  
        count = accepted[7:0];
@@ -111,7 +117,7 @@ index ebaf717..1765276 100644
        referenced = index - RING_SLOTS;
        reference_since = slots[index].since_release - RING_SLOTS;
        event_expected.start = start;
-@@ -883,6 +907,12 @@ package watton_model_pkg;
+@@ -883,6 +910,12 @@ package watton_model_pkg;
          wanted.alternative[127:116] = id;
          if (wanted.word[137])
            empty_events_checked++;
@@ -124,7 +130,7 @@ index ebaf717..1765276 100644
          if (seen.start != wanted.start)
            fail("readout", $sformatf("event %0d (trigger at slot %0d after release) starts at out_clk period %0d, expected %0d",
                                      wanted.word[135:128], wanted.trigger_slot, seen.start - first_slot, wanted.start - first_slot));
-@@ -915,11 +945,50 @@ package watton_model_pkg;
+@@ -915,11 +948,50 @@ package watton_model_pkg;
               (event_starts.size() > 0 && event_starts[event_starts.size() - 1] + EVENT_SLOTS >= last_slot);
      endfunction
  
@@ -175,7 +181,7 @@ index ebaf717..1765276 100644
        value = '0;
        care = '0;
        phases = '0;
-@@ -943,22 +1012,22 @@ package watton_model_pkg;
+@@ -943,22 +1015,30 @@ package watton_model_pkg;
          care.dropped_count = '1;
          value.dropped_count = drops_before > 65535 ? 16'hffff : 16'(drops_before);
        end
@@ -189,10 +195,19 @@ index ebaf717..1765276 100644
 -          if (value.restart_count != 4'hf)
 -            value.restart_count = value.restart_count + 1;
 -        end
-+        if (link_stops[position] < from && value.restart_count != 4'hf)
-+          value.restart_count = value.restart_count + 1;
-         if (link_stops[position] > from - 2000.0 && link_stops[position] <= to) begin
+-        if (link_stops[position] > from - 2000.0 && link_stops[position] <= to) begin
 -          care.link_error = 0;
++        real stop;
++        real resume;
++        stop = link_stops[position];
++        resume = link_resumes[position];
++        if (stop < from && value.restart_count != 4'hf)
++          value.restart_count = value.restart_count + 1;
++
++        // a stop that outlasts the restart window keeps the receiver measuring until hit_clk runs again
++        if (resume > stop + 2000.0 && from > stop + error_delay && to < resume)
++          value.link_running = 0;
++        else if (stop <= to && (stop > from - 2000.0 || (resume > stop + 2000.0 && from < resume + 2000.0))) begin
            care.restart_count = '0;
            care.link_running = 0;
          end
@@ -206,9 +221,18 @@ index ebaf717..1765276 100644
        for (int phase = 0; phase < 3; phase++)
          if (phases == 4'(1 << phase)) begin
 diff --git a/tb/watton_sf_tb.sv b/tb/watton_sf_tb.sv
-index 19089c5..c5da1cf 100644
+index 19089c5..acac043 100644
 --- a/tb/watton_sf_tb.sv
 +++ b/tb/watton_sf_tb.sv
+@@ -84,7 +84,7 @@ module watton_sf_tb;
+     #(hit_phase);
+     forever begin
+       if (hit_skip > 0) begin
+-        board.link_stop($realtime);
++        board.link_stop($realtime, hit_period * hit_skip);
+         #(hit_period * hit_skip);
+         hit_skip = 0;
+       end
 @@ -576,10 +576,18 @@ module watton_sf_tb;
      return text;
    endfunction
@@ -251,7 +275,7 @@ index 19089c5..c5da1cf 100644
      drain();
    endtask
  
-@@ -1301,8 +1318,187 @@ module watton_sf_tb;
+@@ -1301,8 +1318,253 @@ module watton_sf_tb;
      repeat (16)
        hit_clock_stop(1);
      ring_read_status(status);
@@ -330,6 +354,11 @@ index 19089c5..c5da1cf 100644
 +
 +  task automatic run_status_clear();
 +    status_t status;
++    status_t previous;
++    config_t saved;
++    logic [77:0] seen;
++    real resume;
++    real quiet_end;
 +    int align;
 +    int flagged;
 +    int unflagged;
@@ -436,12 +465,73 @@ index 19089c5..c5da1cf 100644
 +    core_reset_release();
 +    crossings(80);
 +    clear_read(0, "after a link error and then rst_n", status);
++
++    // Reads in a link restart with hit_clk left stopped. Both snapshots must be taken before hit_clk runs
++    // again, so the stop lasts 400 crossings.
++    quiet_end = $realtime + (5 + 400 + 26) * hit_period;
++    uncertain_until = quiet_end;
++    quiet_triggers_until = quiet_end + hit_period;
++    crossings(5);
++    hit_skip = 400;
++    resume = $realtime + 400.0 * hit_period;
++    link_errors_made++;
++    crossings(6);
++    clear_read(1, "with hit_clk stopped", status);
++    if (status.link_running !== 1'b0)
++      board.fail("status_clear", $sformatf("status loaded at %0.3f ns with hit_clk stopped: link_running %b, expected 0",
++                                           last_load_time, status.link_running));
++    clear_read(0, "with hit_clk still stopped after a read", status);
++    if (status.link_running !== 1'b0)
++      board.fail("status_clear", $sformatf("status loaded at %0.3f ns with hit_clk still stopped: link_running %b, expected 0",
++                                           last_load_time, status.link_running));
++    if (last_load_time + 1000.0 > resume)
++      board.fail("bench", "the second read with hit_clk stopped came after hit_clk ran again");
++    if ($realtime < quiet_end)
++      #(quiet_end - $realtime);
++    clear_read(0, "after hit_clk ran again", status);
++    if (status.link_running !== 1'b1)
++      board.fail("status_clear", $sformatf("status loaded at %0.3f ns after hit_clk ran again: link_running %b, expected 1",
++                                           last_load_time, status.link_running));
++
++    // A configuration write of one ring_clk cycle takes the error. Its status shifted out is the snapshot of
++    // the previous load, and the next full load replaces the new one unseen.
++    previous = status;
++    link_error_made(1);
++    ring_shift({current, 37'h0}, seen);
++    ring_tick(1'b0, 1'b1);
++    ring_load = 0;
++    load_since_shift = 0;
++    ring_shift(chain, seen);
++    if (seen[36:0] !== previous)
++      board.fail("status_clear", $sformatf("status after a load of one ring_clk cycle: link_error %b restart_count %0d, expected the previous snapshot unchanged (%b, %0d)",
++                                           seen[0], seen[7:4], previous.link_error, previous.restart_count));
++    clear_read(0, "after a link error that a load of one ring_clk cycle took", status);
++
++    // a full configuration write takes the error too, whether or not its status is looked at
++    link_error_made(1);
++    ring_write(current, status);
++    clear_read(0, "after a link error that a configuration write took", status);
++
++    // ring_rst_n between a load and its shift loses the error
++    saved = current;
++    link_error_made(1);
++    ring_load_pulse();
++    ring_reset_assert();
++    #(200.0);
++    ring_reset_release();
++    current = reset_config();
++    clear_read(0, "after a link error whose load a ring reset cut off before the shift", status);
++
++    // ring_rst_n also put the core's copy back to reset values
++    current = saved;
++    ring_write(current, status);
++    clear_read(0, "after the configuration was written again", status);
 +    $display("status_clear: %0d events checked with the link error flag and %0d without",
 +             board.flag_events_checked[1], board.flag_events_checked[0]);
      drain();
    endtask
  
-@@ -1428,6 +1624,7 @@ module watton_sf_tb;
+@@ -1428,6 +1690,7 @@ module watton_sf_tb;
      case (test_name)
        "partial_load", "ring_reset": phase_offset = 0.05;
        "idle", "core_reset", "resync": phase_offset = period - 0.05;
@@ -449,7 +539,7 @@ index 19089c5..c5da1cf 100644
        default: phase_offset = picoseconds(random.uniform(0.3, period - 0.3));
      endcase
      hit_phase = clock_first_rise + period * random.below(3) + 3.0 * period + phase_offset;
-@@ -1467,6 +1664,7 @@ module watton_sf_tb;
+@@ -1467,6 +1730,7 @@ module watton_sf_tb;
        "ring_config": run_ring_config();
        "derandomizer_full": run_derandomizer_full();
        "random": run_random();

@@ -12,12 +12,13 @@ def = "build/eco/final/watton_sf.def"
 gds = "build/eco/final/watton_sf.gds"
 
 # A metal-only change keeps every cell of the release 1.3 layout in its place, fill cells included, and its
-# ports, pins, outline and clock tree. The router may touch the signal layers Metal2 to Metal5, Metal1 at the
-# cells' pins, and the vias between them.
+# ports, pins, outline and clock tree. The router may touch Metal1 to Metal5 and Via1 to Via4, the signal layers
+# and the cells' pin layer. The layers named here are those that must stay as they were: the top metals and
+# their vias, which carry the power grid.
 [frozen]
 start = "build/final/watton_sf.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # As at a release, the kit's extra rules are left out over 10,000 cells. On this die they ran past 95
 # minutes in the first whole run, and were stopped there.
