@@ -394,9 +394,9 @@ unmarked, and the master must then tell them by their crossing IDs.
    * - Link error during the load, after the core's answer
      - The flag is set and kept. The chain of this load already holds the snapshot, so the next read shows 1
    * - Load shorter than four ``ring_clk`` cycles
-     - The chain can still hold the previous snapshot. The flag was cleared by this load's answer, and the next
-       full load replaces that snapshot before it can be shifted out, so the error is lost. Loads must last four
-       cycles
+     - The chain holds the previous snapshot, which the first load edge copies into it. The flag was cleared by
+       this load's answer, and the next full load replaces that snapshot before it can be shifted out, so the
+       error is lost. Loads must last four cycles
    * - ``ring_rst_n`` low after a load and before its status is shifted out
      - The chain and the snapshot are reset after the flag was cleared, so the error is lost. Only
        ``restart_count`` keeps a trace of it
