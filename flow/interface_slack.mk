@@ -18,12 +18,13 @@ $(SLACK_DIR)/%.txt:
 	  SLACK_CORNER=$(call slack_corner,$(subst -,:,$*)) \
 	  $(FINISH_TIMER) -exit -no_init -threads 2 flow/interface_slack.tcl > $(SLACK_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(SLACK_DIR)/$*.log; exit 1; }
-	grep '^SLACK' $(SLACK_DIR)/$*.log > $@
+	grep '^SLACK\|^PATH' $(SLACK_DIR)/$*.log > $@
 	test $$(wc -l < $@) -ge 3
 
 interface-slack:
 	rm -f $(SLACK_DIR)/*.txt
 	$(MAKE) --no-print-directory -j 6 $(foreach case,$(SLACK_CASES),$(SLACK_DIR)/$(subst :,-,$(case)).txt)
 	@printf 'mode\tcorner\tinterface\tsetup_ns\thold_ns\n' > $(SLACK_DIR)/table.tsv
-	@cat $(foreach case,$(SLACK_CASES),$(SLACK_DIR)/$(subst :,-,$(case)).txt) | cut -f2- >> $(SLACK_DIR)/table.tsv
+	@cat $(foreach case,$(SLACK_CASES),$(SLACK_DIR)/$(subst :,-,$(case)).txt) | grep '^SLACK' | cut -f2- >> $(SLACK_DIR)/table.tsv
 	@column -t -s '	' $(SLACK_DIR)/table.tsv
+	@grep -h '^PATH' $(foreach case,$(SLACK_CASES),$(SLACK_DIR)/$(subst :,-,$(case)).txt) | cut -f2- | column -t -s '	' 

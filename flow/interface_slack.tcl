@@ -24,6 +24,34 @@ proc worst { direction args } {
 
 # interfaces by their ports
 if { $mode == "func" } {
+  # The worst path of the mode can end at a scan input, so the function's own margin is taken at the
+  # registers' D pins and the macros' inputs alone.
+  set function_pins {}
+  foreach pin [all_registers -data_pins] {
+    if { [get_property $pin lib_pin_name] == "D" } {
+      lappend function_pins $pin
+    }
+  }
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if { ![get_property $pin is_clock] } {
+        lappend function_pins $pin
+      }
+    }
+  }
+  if { [llength $function_pins] == 0 } {
+    error "no register D pin or macro input found"
+  }
+  puts "function endpoints: [llength $function_pins] pins"
+  set worst_path ""
+  foreach path [find_timing_paths -path_delay max -to $function_pins -group_path_count 1 -endpoint_path_count 1] {
+    if { $worst_path == "" || [get_property $path slack] < [get_property $worst_path slack] } {
+      set worst_path $path
+    }
+  }
+  puts [format "PATH\t%s\t%s\tfunction endpoints\t%s\t%s\t%.3f" $mode $corner \
+    [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]] \
+    [get_property $worst_path slack]]
   set interfaces [list \
     "hit link inputs" [list -from [get_ports {hit_data[*] hit_cmd}]] \
     "stub lines" [list -to [get_ports {stub_data[*]}]] \
@@ -32,6 +60,7 @@ if { $mode == "func" } {
     "ring output" [list -to [get_ports ring_out]] \
     "reset rst_n" [list -from [get_ports rst_n]] \
     "reset ring_rst_n" [list -from [get_ports ring_rst_n]] \
+    "function endpoints" [list -to $function_pins] \
     "worst path" {}]
 } else {
   set interfaces [list \
