@@ -11,7 +11,7 @@ VIEWS_LIBS_fast_1p32V_m40C = $(FINISH_LIBS_fast)
 VIEWS_LIBS_typ_1p20V_25C = $(FINISH_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(FINISH_CELL_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(FINISH_SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/watton_sf,.gds .lef .v) \
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/watton_sf,.gds .lef .v _scan_order.txt) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/watton_sf_$(corner).spef $(VIEWS_DIR)/watton_sf_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/watton_sf_$(mode).sdc)
 
@@ -42,6 +42,10 @@ $(VIEWS_DIR)/watton_sf.lef: $(VIEWS_ODB) flow/views/abstract.tcl | flow-router
 
 $(VIEWS_DIR)/watton_sf.v: $(VIEWS_ODB) flow/views/netlist.tcl | flow-router
 	$(call views_session,VIEWS_ODB=$(abspath $<) VIEWS_OUT=$(abspath $@),flow/views/netlist.tcl,$(VIEWS_WORK)/netlist.log)
+
+# the scan chain order, one table a chain, traced in the netlist view
+$(VIEWS_DIR)/watton_sf_scan_order.txt: $(VIEWS_DIR)/watton_sf.v scripts/scan/chain_order.py scripts/scan/chains.py
+	$(MAKE) --no-print-directory scan-order SCAN_ORDER_NETLIST=$< SCAN_ORDER_OUT=$@ SCAN_ORDER_DIR=$(VIEWS_WORK)/scan_order
 
 # parasitics
 # The slow and fast files are those of the finish stage, and the typical one is extracted the same
@@ -91,7 +95,8 @@ VIEWS_SIGNAL_PINS = 72
 # $(call check_views,FOLDER)
 define check_views
 CHECK_DIR=$(1) CHECK_DEF=$(VIEWS_DEF) CHECK_GDS=$(FINISH_GDS) CHECK_LIBS="$(VIEWS_LIBS_typ_1p20V_25C)" \
-  CHECK_CORNERS="$(VIEWS_CORNERS)" CHECK_MODES="$(VIEWS_MODES)" CHECK_PINS=$(VIEWS_SIGNAL_PINS) CHECK_TIMER=sta \
+  CHECK_CORNERS="$(VIEWS_CORNERS)" CHECK_MODES="$(VIEWS_MODES)" CHECK_PINS=$(VIEWS_SIGNAL_PINS) CHECK_CHAINS=18 \
+  CHECK_TIMER=sta \
   tclsh flow/views/check.tcl
 endef
 

@@ -285,6 +285,27 @@ foreach mode $::env(CHECK_MODES) {
 }
 unset ::env(CHECK_SDC)
 
+# scan chain order, written from the netlist view
+set order $folder/watton_sf_scan_order.txt
+set failures {}
+set chains 0
+if { ![file exists $order] } {
+  lappend failures "missing"
+} else {
+  set file [open $order]
+  set text [read $file]
+  close $file
+  set chains [llength [regexp -all -inline -line {^chain [0-9]+: scan in } $text]]
+  if { $chains != $::env(CHECK_CHAINS) } {
+    lappend failures "$chains chains, not $::env(CHECK_CHAINS)"
+  }
+  set digest [lindex [exec sha256sum $netlist] 0]
+  if { ![regexp -line "^netlist sha256 $digest\$" $text] } {
+    lappend failures "written from another netlist than watton_sf.v"
+  }
+}
+result watton_sf_scan_order.txt $failures "$chains chains, from watton_sf.v"
+
 set failed 0
 puts [format "%-30s %-6s %s" view result detail]
 foreach row $results {
