@@ -139,6 +139,8 @@ include flow/idle_selftest.mk
 include flow/spares.mk
 include flow/metal_trial.mk
 include flow/eco.mk
+include flow/masks.mk
+include flow/scan_order.mk
 include flow/spare_power.mk
 
 # the whole sign-off, from the sources to the GDS
@@ -159,10 +161,15 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
+# release 1.3 first, then the metal-only ECO of release 1.4 on its routed database
 signoff: final
 	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=1; \
-	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; exit $$status
+	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN) || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_RUN=$(SIGNOFF_RUN)-eco || status=1; \
+	  $(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_RUN)-eco IR_MAP_DIR=$(ECO_DIR)/ir_map || status=1; \
+	  exit $$status
 
 # The kit's extra DRC rules are left out of the whole run, as at a release over 10,000 cells. They run here on
 # the final GDS alone, from a copy of the configuration with them switched on (hours, mostly on one core).

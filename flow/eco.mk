@@ -139,6 +139,8 @@ $(ECO_FINISH)/5_route_%.txt: $(ECO_FINISH)/5_route.def flow/stage_report.tcl
 $(ECO_FINISH)/5_route_%.spef: $(ECO_FINISH)/5_route_%.txt
 	test -f $@
 
+.SECONDARY: $(foreach corner,slow typ fast,$(ECO_FINISH)/5_route_$(corner).txt)
+
 # own checks of the ECO netlist and layout, each in folders of its own
 ECO_NETLIST_FINAL = $(ECO_FINAL)/watton_sf.v
 ECO_VIEWS = VIEWS_DIR=$(ECO_DIR)/views VIEWS_ODB=$(ECO_RESULTS)/6_1_fill.odb VIEWS_DEF=$(ECO_RESULTS)/6_final.def \

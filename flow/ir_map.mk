@@ -1,5 +1,5 @@
 IR_RUN ?= build/signoff/whole-1
-IR_MAP_DIR = build/ir_map
+IR_MAP_DIR ?= build/ir_map
 IR_SUPPLY_V = 1.2
 
 # $(call ir_map,IR_FOLDER,PNG_PREFIX,LOG)

@@ -46,8 +46,10 @@ $(FLOW_PLACED_DEF): $(FLOW_RESULTS)/3_place.odb | flow-router
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) \
 	  $(FLOW_HOME)/scripts/write_def.tcl
 
-# the routed layout of the final views
-doc/layout.png: build/final/watton_sf.def flow/picture.tcl
+# the routed layout of the final views (PICTURE_DEF=build/eco/final/watton_sf.def for the ECO's)
+PICTURE_DEF ?= build/final/watton_sf.def
+
+doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_init -exit -threads $(FLOW_CORES) flow/picture.tcl
 
