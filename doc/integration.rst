@@ -405,6 +405,56 @@ release 1.2 (81 gates and 64 repair buffers in two places) does not fit in the s
 of run record metal-1 moved five gates of the stub selector and the latency ring onto spares and passed the frozen
 check against this layout.
 
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 is the routed layout of release 1.3 with one change of function made in the metal and via layers:
+a status read clears ``link_error`` (Watton-SF interface, Register ring, Status reads). The flag's next state
+becomes ``read_fail | (link_error & !transfer_now_q)``. An inverter takes the snapshot strobe ``transfer_now_q``
+beside the register ring and drives it 721 um south to a mux beside the flag, which picks ``read_fail`` in the
+clock of the snapshot and the old next state in every other. Both are spares, and no cell was added, removed,
+resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cluster
+     - Place
+     - Wiring
+   * - ``spare_rr1_inv``
+     - ``rr1``, register ring
+     - (782.2, 1498.8) um, 77.5 um from ``transfer_now_q``
+     - A from ``transfer_now_q``, Y to the new net ``eco_status_read_n``
+   * - ``spare_b02x02_mux2``
+     - ``b02x02``, base grid
+     - (842.4, 841.0) um, 105.8 um from ``link_error_q``
+     - S from ``eco_status_read_n``, A0 from ``read_fail``, A1 from the old next state, X to the flag's D pin
+
+Cluster ``rr1`` keeps its nand2, nor2, or2, xnor2, a22oi, mux2 and flop, cluster ``b02x02`` its inv, nand2, nor2,
+or2, xnor2, a22oi and flop, and the other 97 clusters keep every spare, 790 spare gates and flops in all. The
+flag's scan pins, clock and reset are unchanged, so the scan chains and the clock tree are those of release 1.3.
+
+Seven nets were routed again: ``transfer_now_q`` and ``read_fail``, which gained a load each, the old next state,
+the two new nets, and the two tie nets that lost the spares' inputs. Metal fill was drawn again on Metal2 to
+Metal5, whose wiring changed, and kept from release 1.3 on the other layers. An XOR of the two final GDS
+(``make eco-masks``) lists the masks that this revision orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Changed
+   * - Via1, Via2, Via3, Via4
+     - 19/0, 29/0, 49/0, 66/0
+     - the new vias
+   * - Metal2, Metal3, Metal4, Metal5
+     - 10/0 and 10/22, 30/0 and 30/22, 50/0 and 50/22, 67/0 and 67/22
+     - wires and fill
+
+Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are the same as in release 1.3.
+
 Memory BIST
 -----------
 
