@@ -174,11 +174,11 @@ although they carry no data there.
 Sign-off figures
 ----------------
 
-The figures of release 1.3 are those of the whole sign-off run signoff-8 of the layout of commit 234889a in the main
-checkout, and of the own checks made on the same layout. Release 1.2 (run release-1.2, the ECO layout of commit
-02dcbe5) stands beside them. The slack of each interface is the worst over the three corners, with the corner
-named, as ``make interface-slack`` reads it from a run's layout and parasitics. The release run release-1.3 built
-the same layout from a clean checkout (run record release-1.3).
+The figures of release 1.4 are those of the whole sign-off run eco-4 of the ECO layout in the main checkout at
+commit cb22db2, and of the own checks made on the same layout. Release 1.3 (run signoff-8, the layout of commit
+234889a) stands beside them. The slack of each interface is the worst over the three corners, with the corner
+named, as ``make interface-slack`` reads it from a run's layout and parasitics. The release run release-1.4 built
+both layouts from a clean checkout (run record release-1.4).
 
 .. list-table::
    :header-rows: 1
@@ -186,92 +186,100 @@ the same layout from a clean checkout (run record release-1.3).
 
    * - Item
      - Limit
-     - Release 1.2, release-1.2
      - Release 1.3, signoff-8
+     - Release 1.4, eco-4
    * - hit link inputs
      - 0
-     - setup +0.261 ns (slow), hold +0.309 ns (fast)
      - setup +0.191 ns (slow), hold +0.291 ns (fast)
+     - the same
    * - stub lines
      - 0
-     - setup +1.959 ns (slow), hold +2.369 ns (slow)
      - setup +1.876 ns (slow), hold +2.744 ns (slow)
+     - the same
    * - readout lines
      - 0
-     - setup +1.826 ns (slow), hold +2.413 ns (slow)
      - setup +2.093 ns (typical), hold +2.678 ns (slow)
+     - the same
    * - ring inputs
      - 0
-     - setup +46.781 ns (slow), hold +0.628 ns (fast)
      - setup +45.522 ns (slow), hold +0.723 ns (fast)
+     - setup +45.522 ns (slow), hold +0.722 ns (fast)
    * - ring output
      - 0
-     - setup +40.829 ns (slow), hold +2.882 ns (fast)
      - setup +41.356 ns (slow), hold +2.785 ns (fast)
+     - the same
    * - reset paths from ``rst_n`` and ``ring_rst_n``
      - 0
-     - +3.054 ns and +3.571 ns (slow)
      - +3.135 ns and +3.637 ns (slow)
+     - the same
    * - tester inputs, shift mode
      - 0
-     - setup +8.664 ns (slow), hold +0.092 ns (fast)
      - setup +8.545 ns (slow), hold +0.098 ns (fast)
+     - the same
    * - tester outputs, shift mode
      - 0
-     - setup +6.461 ns (slow), hold +2.326 ns (fast)
      - setup +7.124 ns (slow), hold +2.327 ns (fast)
+     - the same
    * - worst path of the chip, every mode
      - 0
-     - setup +0.261 ns (func and bist, slow), hold +0.059 ns (func and shift, fast)
      - setup +0.191 ns (func and bist, slow), hold +0.062 ns (func and shift, fast)
+     - the same
+   * - worst func path to a register's D pin or a macro input
+     - 0
+     - setup +0.635 ns (slow)
+     - setup +0.635 ns (slow)
+   * - new path from ``transfer_now_q`` to the flag
+     - 0
+     -
+     - setup +5.891 ns (slow), hold +0.541 ns (fast)
    * - ``clk`` insertion delay from the pad, slow corner
      - 3.5 ns
-     - 2.877 ns
      - 2.803 ns (``make clock-check``)
+     - 2.803 ns
    * - clock skew over the port registers
      - per clock, below
-     - within the limits
      - below
+     - the same, within 0.01 ps
    * - power of the full-load run
      -
-     - 42.3 mW, of which 26.9 mW in the pads and 0.8 mW in the macros
      - 42.4 mW, of which 26.9 mW in the pads and 0.8 mW in the macros
+     - the same
    * - workload power, routed netlist, standard cells
      - partial load 50%, idle 15% of full load
-     - partial load 54.5%, idle 12.3% of 15.07 mW
      - partial load 54.2%, idle 12.4% of 15.09 mW
+     - the same (15.089 mW)
    * - pad power in idle (power table of the own checks)
      -
      - 2.87 mW
      - 2.87 mW
    * - static IR drop at full load
      - 1.6% per rail (2% at 1.25 times)
-     - ``VDD`` 4.52 mV (0.38%), ``VSS`` 5.02 mV (0.42%); 0.52% at 1.25 times
      - ``VDD`` 4.42 mV (0.37%), ``VSS`` 5.05 mV (0.42%); 0.53% at 1.25 times
+     - the same
    * - scan shift, final netlist
      - 18 chains
-     - 18 of 18
      - 18 of 18 chains pass (``make scan-shift``)
+     - 18 of 18
    * - BIST, final netlist
      - 6 macros
-     - 6 of 6
      - 6 of 6 pass in both BIST runs (``make bist-final``)
+     - 6 of 6
    * - hand-off views
-     - 12 views
-     - 12 of 12
+     - all
      - 12 of 12 pass their check (``make views-check``)
+     - 13 of 13, with the scan chain order
    * - DRC and LVS, with seal ring and fill
      - clean
      - DRC 3 of 3, LVS 23 of 23; the kit's extra DRC rules, see Known limits and open items
-     - DRC 3 of 3, LVS 23 of 23; the kit's extra DRC rules, see Known limits and open items
+     - the same
 
-The skew over the port registers of each clock, from the clocks item of signoff-8, is the spread of the clock
-arrival over the registers that a port's budget reaches. The bist mode gives the func mode's figures. No register
-is over its limit.
+The skew over the port registers of each clock, from the clocks item of eco-4, which gives those of signoff-8
+within 0.01 ps, is the spread of the clock arrival over the registers that a port's budget reaches. The bist mode
+gives the func mode's figures. No register is over its limit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 9 13 13 13 13 13 12
+   :widths: 16 10 14 15 15 15 15
 
    * - Clock
      - Mode
@@ -279,7 +287,6 @@ is over its limit.
      - Slow corner
      - Typical corner
      - Fast corner
-     - Release 1.2, slow
      - Limit
    * - ``clk``
      - func
@@ -287,7 +294,6 @@ is over its limit.
      - 0.178 ns
      - 0.143 ns
      - 0.107 ns
-     - 0.224 ns
      - 0.5 ns
    * - ``hit_clk``
      - func
@@ -295,7 +301,6 @@ is over its limit.
      - 0.538 ns
      - 0.362 ns
      - 0.250 ns
-     - 0.505 ns
      - 0.75 ns
    * - ``ring_clk``
      - func
@@ -303,7 +308,6 @@ is over its limit.
      - 0.050 ns
      - 0.031 ns
      - 0.021 ns
-     - 0.043 ns
      - 3 ns
    * - ``clk``
      - shift
@@ -311,17 +315,12 @@ is over its limit.
      - 0.452 ns
      - 0.307 ns
      - 0.207 ns
-     - 0.407 ns
      - 1.5 ns
 
-Some figures are worse than in release 1.2: setup of the hit link inputs by 70 ps, of the stub lines by 83 ps, of
-the tester inputs by 0.12 ns and of the ring inputs by 1.26 ns (of 45.5 ns), hold of the hit link inputs by 18 ps
-and of the ring output by 97 ps, the ``hit_clk`` port skew by 33 ps, the shift skew by 45 ps and the ``VSS`` drop
-by 0.03 mV. The worst setup path runs from a ``hit_data`` pad to the scan input of a chain head in the stub
-selector, through two delay cells for shift-mode hold and 1.8 mm of wire, as in release 1.2, and the head of its
-chain sits elsewhere in the new placement. The other figures follow the new placement and clock tree, built
-again around the spare clusters (run record signoff-8). None was repaired further, since each stays inside its
-limit with margin.
+The change adds one path, from the snapshot strobe through 721 um of new wire to the flag, and touches no
+other path's cells. Every other figure of release 1.4 is that of release 1.3 or within 1 ps of it. Against
+release 1.2 the release 1.3 layout is a little worse in the setup of the hit link inputs (70 ps) and in the
+``hit_clk`` port skew (33 ps), for the causes in run record signoff-8.
 
 The power table (Workload power, written by ``make power-doc``) gives the power of each workload, standard
 cells, macros and pads apart, and the ratios. The static drop maps of both core rails follow, drawn by
@@ -538,11 +537,16 @@ back.
      - each mode's clocks, port delays, exceptions and case analysis, with propagated clocks and the names of the
        routed design
      - the comments that give each exception its reason, which stay in the project's own constraints
+   * - scan chain order
+     - ``watton_sf_scan_order.txt``
+     - one table for each of the 18 chains: the scan-in port, every flop in shift order with its clock edge and the
+       number of shifts to the scan-out port, and that port; traced in the netlist view, whose sha256 it names
+     - the spare flops, which no chain passes through, and any pattern or fault coverage
 
 Known limits and open items
 ---------------------------
 
-The run signoff-8 on the release 1.3 layout, like release-1.2 and signoff-7 before it, ends with SIGNOFF PASS, but
+The run eco-4 on the release 1.4 layout, like signoff-8 on release 1.3 before it, ends with SIGNOFF PASS, but
 the following stand open or were not checked.
 
 * Partial-load power misses the specification's ratio: 54.2% of full load against 50% in release 1.3 (15.09 mW
@@ -561,8 +565,13 @@ the following stand open or were not checked.
   drc-extra-3). On the release 1.0 GDS they passed
   in 4 h 46 min (run record drc-extra-1), and on the GDS of an earlier ECO layout of release 1.2 in 4 h 23 min (run
   record drc-extra-2). The 926 markers where a bond pad meets its pad cell are noted and not counted.
-* The spare cells cover small changes only (Spare cells). The metal-only trial (run record metal-1) was checked
-  for the frozen layers, logic, routing and goals, and not for timing, drop, DRC or LVS, and it wrote no GDS.
+* The spare cells cover small changes only (Spare cells). Release 1.4 used two of them and was signed off in
+  full (run record eco-4). The earlier metal-only trial (run record metal-1) was checked for the frozen layers,
+  logic, routing and goals only.
+* From release 1.4 every load of the register ring reads and clears ``link_error``, and an error can be lost from
+  the flag in the cases that the Watton-SF interface lists (Register ring, Status reads). ``restart_count`` still
+  counts every restart. Event bit 139 does not mark the empty events of a restart gap when a status read comes
+  within 12.8 us of the error.
 * DRC and LVS treat the SRAM macros, pad cells, corner and filler cells and bond pads as black boxes.
 * The drop analysis is static with ideal supplies. It feeds each core rail at its single supply pin, the ``VDD``
   and ``VSS`` pads on the west side, so its figures are higher than with all ten core supply pads bonded. It
@@ -574,7 +583,8 @@ the following stand open or were not checked.
   as 0 and covers structure only, and the crossings that ``rst_n`` makes outside its synchronizers are listed
   with a reason rather than proved.
 * No test patterns and no fault coverage exist for the scan chains. Scan is checked by shifting a pattern through
-  every chain in simulation of the final netlist, and the chain order is not among the hand-off views.
+  every chain in simulation of the final netlist. The chain order is a hand-off view from release 1.4
+  (``watton_sf_scan_order.txt``).
 * The antenna check skips the inputs of the bond pads and of the output pad cells, whose LEF gives no gate area.
   The kit's own antenna deck, which traces the nets in the GDS, found no marker on the release 1.0 GDS (run record
   drc-extra-1), and was not run on the GDS of later releases.
