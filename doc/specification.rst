@@ -642,6 +642,10 @@ The figures come from the cells' Liberty leakage on the final netlist (``make sp
 idle share compares the typical corner's leakage with the idle workload's standard-cell power of the same layout,
 which is analysed at that corner.
 
+Release 1.4 uses two spares, the inverter of cluster ``rr1`` and the mux of cluster ``b02x02``, to clear
+``link_error`` at each status read (Register ring and configuration transfer). A spare that a change has used
+leaves the free inventory, and the spare check holds the others to the plan above.
+
 Test access
 -----------
 
