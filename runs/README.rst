@@ -359,3 +359,23 @@ cause, fix and figures.
      - pass
      - 
      - drc-extra-3
+   * - eco-4
+     - cb22db2, on the layout of signoff-8
+     - release 1.4 metal-only ECO, two spares, whole run SIGNOFF PASS, frozen 10 of 10, goals 8 of 8, partial-load ratio open
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - eco-4
+   * - release-1.4
+     - cb22db2 (tag ``v1.4``)
+     - ``make signoff`` from a clean checkout, release 1.3 and its ECO, SIGNOFF PASS for both, the same files as the main checkout's, partial-load ratio open
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - release-1.4
