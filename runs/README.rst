@@ -379,3 +379,13 @@ cause, fix and figures.
      - pass
      - 861,677 um2
      - release-1.4
+   * - drc-extra-4
+     - bcfa05f (released GDS ``857acc21``)
+     - the kit's extra DRC rules apart on the released GDS of release 1.3, passed in 4 h 9 min
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
+     - drc-extra-4
