@@ -560,11 +560,10 @@ the following stand open or were not checked.
   built for the new placement takes 0.094 mW more at full load, and the repair buffers 0.168 mW less. The spares'
   leakage is 0.17 uW (run record signoff-8).
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the final
-  GDS (``make drc-extra``). On release 1.3 they passed in 4 h 14 min on a GDS of the same layout that differs from
-  the released file only in its time stamps, and were not run on the released file itself (run record
-  drc-extra-3). On the release 1.0 GDS they passed
-  in 4 h 46 min (run record drc-extra-1), and on the GDS of an earlier ECO layout of release 1.2 in 4 h 23 min (run
-  record drc-extra-2). The 926 markers where a bond pad meets its pad cell are noted and not counted.
+  GDS (``make drc-extra``, ``make eco-drc-extra``). They passed on the final GDS of release 1.4 in 4 h 21 min (run
+  record drc-extra-5) and on the released GDS of release 1.3 in 4 h 9 min (drc-extra-4), and earlier on the GDS
+  of release 1.0 (drc-extra-1) and of an earlier ECO layout of release 1.2 (drc-extra-2). The 926 markers where a
+  bond pad meets its pad cell are noted and not counted.
 * The spare cells cover small changes only (Spare cells). Release 1.4 used two of them and was signed off in
   full (run record eco-4). The earlier metal-only trial (run record metal-1) was checked for the frozen layers,
   logic, routing and goals only.

@@ -389,3 +389,13 @@ cause, fix and figures.
      - pass
      - 
      - drc-extra-4
+   * - drc-extra-5
+     - e0397c3, the GDS of eco-4 and release-1.4 (``a1954e1c``)
+     - the kit's extra DRC rules apart on the final GDS of release 1.4, passed in 4 h 21 min
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
+     - drc-extra-5

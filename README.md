@@ -15,63 +15,72 @@ routed layout is in `doc/layout.png` (`make picture`).*
 
 ## Status
 
-Release 1.3 is a new layout of all layers. It takes release 1.2's function into the sources (the empty stub
-code 12'hFFF, Watton-SF interface, Revisions) and carries 99 clusters of spare cells over the core, so that a later
-change of function can be made in the metal and via layers alone (Watton-SF specification, Spare cells). Pinout,
-outline, pad ring, bond pads, macro places and clock plan are those of release 1.2. `doc/pinout.rst` is the same
-table apart from its heading. Each cluster holds seven gates, one scan flop and three tie cells, 792 spare gates
-and flops in all (2.1% of the logic cells). Every input is tied low through the cluster's own tie cells, every
-output is open, and no row lies more than 160 um from a cluster (150.9 um measured). `make spare-check` holds
-the final layout to that plan. A metal-only trial moved five gates of the stub selector and the latency ring
-onto spares by wiring alone, and its frozen check against the release 1.3 layout passed with no cell added,
-removed, resized or moved (run record metal-1).
+Release 1.4 is a metal-only change of release 1.3: a status read of the register ring now clears `link_error`,
+so that a module whose hit link slips now and then sees each new error, also after `restart_count` has
+saturated, and can clear the flag without a core reset (Watton-SF interface, Register ring, Status reads). Two
+spare cells of release 1.3 make the new next state of the flag by wiring alone, an inverter beside the register
+ring and a mux beside the flag. No cell was added, removed, resized or moved, seven nets were routed again, and
+the masks that change are Via1 to Via4 and Metal2 to Metal5 (integration notes, Metal-only change of release
+1.4). The RTL and bench changes are the patches in `eco/`, and `rtl/` and `tb/` stay those of release 1.3, so
+that `make` still builds its layout. The ECO is a scripted stage on that routed database (`make eco`).
 
-Release 1.3 is commit bcfa05f (tag `v1.3`). `make signoff` ran once from a clean checkout of it (run record
-release-1.3, 44 min) and gave **SIGNOFF PASS** with 29 checks passed and the record item 17 of 17
-against signoff-8. The whole run signoff-8 of the same layout in the main checkout gave
-**SIGNOFF PASS** with 29 checks passed. One target that the command does not measure misses and stands in
-`signoff/pending`: partial-load power is 54.2% of full load against 50%, as in every release (54.5% in release
-1.2). The design is therefore not signed off against every target. The kit's extra DRC rules, left out of the whole
-runs as at a release, passed in 4 h 14 min on the GDS of the same layout built in the main checkout, which differs
-from the released GDS only in its time stamps. They were not run on the released file itself, whose run would
-have ended after the working session (run record drc-extra-3).
+Release 1.4 is commit cb22db2 (tag `v1.4`). The whole run eco-4 of the ECO configuration
+`signoff/watton_sf_eco.toml` gave **SIGNOFF PASS** with 30 checks passed, its frozen check 10 of 10 against the
+release 1.3 layout (base layers, ports, pins, pin order, outline, clock tree, and the top metals and their vias)
+and its goals 8 of 8. `make signoff` ran once from a clean checkout of cb22db2 (run record release-1.4, 85 min):
+it built release 1.3 again, byte for byte, with **SIGNOFF PASS** (29 passed, record 17 of 17), and then the
+ECO, with **SIGNOFF PASS** for `watton_sf-eco` (30 passed, record 17 of 17), and the same final DEF, netlist and
+GDS as the main checkout's (GDS sha256 a1954e1c). The bench's `status_clear` run passes on the patched RTL and
+fails on the release 1.3 RTL, and `signoff lock` passes.
+
+Release 1.3 (commit bcfa05f, tag `v1.3`) is a new layout of all layers with release 1.2's function and 99
+clusters of spare cells (Watton-SF specification, Spare cells), signed off in signoff-8 and release-1.3. One
+target that the command does not measure misses in both releases and stands in `signoff/pending`: partial-load
+power is 54.2% of full load against 50%. The design is therefore not signed off against every target.
+The kit's extra DRC rules, left out of the whole runs as at a release, passed on the released GDS of release 1.3
+(857acc21) in 4 h 9 min and on the final GDS of release 1.4 (a1954e1c) in 4 h 21 min (run records drc-extra-4
+and drc-extra-5).
 
 Release 1.2 (commit c9cb4d8, tag `v1.2`) is a functional ECO on the routed database of release 1.1, release 1.1
 (commit bb9d502, tag `v1.1`) a power recovery of release 1.0, and release 1.0 is commit 2d27881 (tag `v1.0`).
-Each stays buildable from its commit (Earlier releases, below).
+Each stays buildable from its commit (Earlier releases, below). The figures of release 1.2 beside those of 1.3
+are in run record signoff-8.
 
-| Target | Limit | Release 1.2: release-1.2, c9cb4d8 | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) |
+| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.4: eco-4 and release-1.4 (v1.4, cb22db2) |
 |---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | 0 | +0.261 ns (func and bist), +6.461 ns (shift) | +0.191 ns (func and bist), +7.124 ns (shift) |
-| Hold, every mode and corner | 0 | +0.059 ns (func and shift, fast corner) | +0.062 ns (func and shift, fast corner) |
-| Crossings sustained | one every 3 clocks | 3.000 clocks per crossing | 3.000 (bench of 5b884e5) |
+| Setup, every mode, slow corner, 5% OCV | 0 | +0.191 ns (func and bist), +7.124 ns (shift) | +0.191 ns (func and bist), +7.124 ns (shift) |
+| Setup at a register's D pin or a macro input, func, slow corner | 0 | +0.635 ns (signoff-8 layout, `make interface-slack`) | +0.635 ns (eco-4); the new path +5.891 ns |
+| Hold, every mode and corner | 0 | +0.062 ns (func and shift, fast corner) | +0.062 ns; the new path +0.541 ns |
+| Crossings sustained | one every 3 clocks | 3.000 (bench of 5b884e5) | 3.000 (patched bench) |
 | Hit-to-stub latency | at most 24 clocks, identical every crossing | 14.1 to 16.8 clocks, identical every crossing within a run | the same |
-| Flops behind clock gates | at least 90% | 97.9% (eco-3) | 97.9%, routed database, spare flops apart |
-| `clk` insertion delay from the pad | at most 3.5 ns | 2.877 ns (eco-3) | 2.803 ns, slow corner, routed and extracted |
-| Idle power | at most 15% of full load | 12.3% (1.85 of 15.07 mW, eco-3) | 12.4% (1.87 of 15.09 mW) |
-| Partial-load power | at most 50% of full load | **54.5%** (8.21 of 15.07 mW, eco-3) | **54.2%** (8.17 of 15.09 mW) |
-| Full-load standard-cell power | | 15.074 mW | 15.088 mW |
-| Idle pad power, every stub line still | below full load | 2.87 mW (eco-3) | 2.87 mW; the idle run on the routed netlist watched 4,689 `out_clk` edges with no `stub_data` change |
-| Spare cells, by type and cluster, ties, open outputs, lock, reach | as planned, reach at most 160 um | none | 99 clusters, 792 gates and flops, 297 ties; reach 150.9 um |
-| Metal-only trial, frozen against the routed layout | no cell added, removed, resized or moved | | 0, 0, 0, 0; base layers, ports, pins, outline, clock tree unchanged; 23 nets rerouted (metal-1) |
+| `link_error` at status reads | cleared by each read, no error lost in the clock of the read (release 1.4) | sticky until `rst_n` | the bench's `status_clear` run passes, and fails on the release 1.3 RTL |
+| Flops behind clock gates | at least 90% | 97.9%, spare flops apart | 97.9% |
+| `clk` insertion delay from the pad | at most 3.5 ns | 2.803 ns, slow corner, routed and extracted | 2.803 ns |
+| Idle power | at most 15% of full load | 12.4% (1.87 of 15.09 mW) | 12.4% (1.87 of 15.09 mW) |
+| Partial-load power | at most 50% of full load | **54.2%** (8.17 of 15.09 mW) | **54.2%** (8.17 of 15.09 mW) |
+| Full-load standard-cell power | | 15.088 mW | 15.089 mW |
+| Idle pad power, every stub line still | below full load | 2.87 mW; the idle run on the routed netlist watched 4,689 `out_clk` edges with no `stub_data` change | 2.87 mW |
+| Spare cells, by type and cluster, ties, open outputs, lock, reach | as planned, reach at most 160 um | 99 clusters, 792 gates and flops, 297 ties; reach 150.9 um | 2 used (`spare_rr1_inv`, `spare_b02x02_mux2`), 790 free, the rest as planned |
+| Metal-only change, frozen against the routed layout of release 1.3 | no cell added, removed, resized or moved | trial metal-1: 0, 0, 0, 0; 23 nets rerouted | 0, 0, 0, 0; 7 nets rerouted, the change's own |
+| Masks that differ from release 1.3 | metal and via layers only | | Via1 to Via4, Metal2 to Metal5 (`make eco-masks`) |
 | No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | hold in every bench run |
-| Static IR drop per core rail | 2% at 1.25 times full load | 0.52% (VSS, 5.02 mV, times 1.25) | 0.53% (VSS, 5.05 mV, times 1.25) |
-| BIST on all six macros, final netlist | all pass | 6 of 6 (eco-3) | 6 of 6 |
-| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 (eco-3) | 18 of 18 |
-| Four-state reset check, final netlist | no control output unknown | 22 of 22 (eco-3) | 22 of 22 |
+| Static IR drop per core rail | 2% at 1.25 times full load | 0.53% (VSS, 5.05 mV, times 1.25) | 0.53% (VSS, 5.05 mV, times 1.25) |
+| BIST on all six macros, final netlist | all pass | 6 of 6 | 6 of 6 |
+| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 | 18 of 18 |
+| Four-state reset check, final netlist | no control output unknown | 22 of 22 | 22 of 22 |
 | DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | DRC 3 of 3, LVS 23 of 23, density passed |
 | Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | the same |
-| Size | about 32,000 cells | 38,049 logic cells | 38,049 logic cells, and the spares apart |
+| Size | about 32,000 cells | 38,049 logic cells, and the spares apart | the same |
 
 Figures of release 1.3 come from the whole run signoff-8 and the own checks of the layout of commit 234889a in the
-main checkout (run record signoff-8), which release-1.3 built again from a clean checkout with the same DEF, netlist and GDS (sha256 of the GDS
-857acc21). Figures
-marked eco-3 come from the own checks of the ECO layout of release 1.2. The setup slack of the func mode, the
-hit link's hold and port skew and the VSS drop are a little worse than in release 1.2, for the causes given in
-the integration notes (Sign-off figures). The IR maps in `doc/` and the layout and floorplan pictures are those
-of the release 1.3 layout.
+main checkout, which release-1.3 built again from a clean checkout with the same DEF, netlist and GDS (sha256 of
+the GDS 857acc21). Figures of release 1.4 come from the whole run eco-4 and the ECO's own checks in the main
+checkout at commit cb22db2 (run record eco-4), which release-1.4 built again from a clean checkout with the same
+files. The setup at a D pin or macro input was read
+from each run's layout and parasitics by `make interface-slack`. The IR maps, the power table, the pinout and the
+layout and floorplan pictures in `doc/` are those of the release 1.4 layout.
 
-The hand-off items are the GDS and the views of `make views`, the pinout table `doc/pinout.rst` (`make pinout`),
+The hand-off items are the GDS and the views of `make views` (the scan chain order among them), the pinout table `doc/pinout.rst` (`make pinout`),
 the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR maps and the integration notes
 `doc/integration.rst`. The integration notes list every known limit in plain words. The main ones:
 
@@ -85,11 +94,15 @@ the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR ma
   own (run record mutants-2).
 - The drop analysis feeds each core rail at its single pin in the DEF, on the west pads, so its figures are
   pessimistic. The LEF view has a pin on every supply bond pad.
-- The kit's extra DRC rules are not part of the whole run. On release 1.3 they passed on a GDS of the same layout
-  with time stamps, not on the released file (run record drc-extra-3), and earlier on the GDS of release 1.0
+- The kit's extra DRC rules are not part of the whole run. They passed on the released GDS of release 1.3 and on
+  the final GDS of release 1.4 (drc-extra-4 and drc-extra-5), and earlier on the GDS of release 1.0
   (drc-extra-1) and of an earlier ECO layout of release 1.2 (drc-extra-2).
+- Release 1.4 makes every load of the register ring a read of `link_error`. An error is lost from the flag when the
+  master does not look at bit 0 of a status that it shifts out, when a load lasts fewer than four `ring_clk`
+  cycles, or when `ring_rst_n` falls between a load and the shift of its status. `restart_count` still counts it
+  (Watton-SF interface, Status reads; design review L1 to L5).
 - The spare cells serve small changes: a change of the size of release 1.2 (81 gates and 64 repair buffers in two
-  places) does not fit in the spares near it.
+  places) does not fit in the spares near it. Release 1.4 used two of the 792.
 
 The pad-limited outline is 2,480 um square: 23 pads of 80 um at minimum pitch on the west, south and east sides
 between 180 um corner cells, with 70 um bond pads and a 70 um seal-ring margin. The supply pads of those three
@@ -101,7 +114,8 @@ sides abut signal pads, and the kit's main DRC rules pass there, so they need no
 The test command is `make ci`, which `.ci/run` calls. It runs the design and bench checks of the sign-off command
 with coverage (since RTL freeze) and mutants, every bench run on the RTL with the specification's clock-gate
 and register enable rules asserted, the idle-line check on a copy of the RTL with the old empty stub code, which
-must fail, synthesis with the cell count and the gated-flop share, the flow through detailed placement with the
+must fail, the design and bench checks of the release 1.4 patches on a patched copy, and the bench's
+`status_clear` run on the release 1.3 RTL, which must fail, synthesis with the cell count and the gated-flop share, the flow through detailed placement with the
 spare cells, the placed-design, floorplan and spare checks, the sign-off command's early check of the constraints
 on the placed DEF, the proofs that the synthesized netlist equals the RTL and the placed netlist the synthesized
 one, the scan shift and the four-state reset check. Each check of the project's own runs once on a bad input and
@@ -129,9 +143,18 @@ must fail there.
 | `make ir-map` | `doc/ir_map_vdd.png` and `doc/ir_map_vss.png` from the sign-off run's drop data |
 | `make interface-slack` | worst setup and hold slack of each interface, mode and corner, from a sign-off run's layout and parasitics (`SLACK_RUN=`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | everything above from the sources, the own checks, a whole sign-off run and the IR maps |
+| `make signoff` | release 1.3 from the sources with its own checks, whole sign-off run and IR maps, then the release 1.4 ECO with its own checks, whole run and IR maps |
 | `make metal-trial` | a metal-only change of five gates onto spare cells, on a copy of the routed layout, in `build/metal_trial` |
 | `make metal-trial-signoff` | the trial's frozen, logic, routing and goal checks against the routed layout |
+| `make eco-sources` | a copy of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco-bench` | design and bench checks of the sign-off command on the patched copy |
+| `make eco-bench-selftest` | the bench's `status_clear` run on the release 1.3 RTL, which must fail |
+| `make eco` | the release 1.4 ECO on the routed database of release 1.3: spares wired, nets routed again, fill, final DEF, netlist and GDS in `build/eco/final` |
+| `make eco-own-checks` | scan shift, reset check, BIST, clock check, spare check with the used spares, power, views and masks of the ECO layout |
+| `make eco-signoff` | the whole sign-off run of the ECO configuration `signoff/watton_sf_eco.toml` |
+| `make eco-masks` | the layers and datatypes that differ between the release 1.3 and release 1.4 GDS, which must be metal and via layers |
+| `make scan-order` | the scan chain order of a netlist, one table a chain (a hand-off view) |
+| `make eco-drc-extra` | the kit's extra DRC rules on the ECO's GDS |
 | `make picture` | `doc/layout.png` |
 | `make floorplan-picture` | `doc/floorplan.png`, the floorplan by unit with the spare clusters |
 | `make pinout` | `doc/pinout.rst`, the pad table of the final layout, checked against the interface |
@@ -152,6 +175,7 @@ with the same ECO layout and SIGNOFF PASS for both of its configurations (run re
 | 1.0 | 2d27881 | the layout of release 1.0 | release-1.0 |
 | 1.1 | bb9d502 | the layout of release 1.1, the power recovery of release 1.0 | release-1.1 |
 | 1.2 | c9cb4d8 | the layout of release 1.1, then the ECO of release 1.2 on its routed database, with the patches of `eco/` in that commit | release-1.2 |
+| 1.3 | bcfa05f | the layout of release 1.3, with the spare cells | release-1.3 |
 
 The machine needs the sign-off command `signoff`, which is the project's sign-off and is not part of this
 repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, KLayout, Verilator, ImageMagick (`magick`, for the
@@ -166,8 +190,9 @@ Stages depend on the content of their inputs, through stamps in `build/stamps`.
 | `rtl/` | SystemVerilog, one module per file; `watton_sf.sv` is the chip top with its pads |
 | `tb/` | the testbench `watton_sf_tb` and its reference model |
 | `constraints/` | `func.sdc`, `shift.sdc` and `bist.sdc` |
-| `flow/` | flow settings and the floorplan, pad-ring, macro, grid, scan, spare-cell, clock-tree, hold, routing, metal-only trial and view scripts |
-| `signoff/` | the sign-off configuration, that of the metal-only trial, the specification's locked limits and the open items |
+| `flow/` | flow settings and the floorplan, pad-ring, macro, grid, scan, spare-cell, clock-tree, hold, routing, metal-only trial, ECO and view scripts |
+| `signoff/` | the sign-off configuration, those of the release 1.4 ECO and the metal-only trial, the specification's locked limits and the open items |
+| `eco/` | the RTL and bench patches of release 1.4 and the design file of the patched copy |
 | `doc/` | specification, interface, design review, integration notes, pinout and power tables, the floorplan and layout pictures and the IR maps |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `scripts/` | the project's own checks |
