@@ -34,7 +34,8 @@ struct Options {
     int random_min = 16, random_max = 96;
     double random_stop = 0.0005;
     int reset_blocks = 1;
-    size_t batch = 512;
+    size_t batch = 2048;
+    int secondary = 16, secondary_backtracks = 10;
 };
 
 struct Fault {
@@ -725,7 +726,8 @@ struct Podem {
     }
 
     // 1 test found, 0 no test exists, -1 aborted
-    int run(const Fault &fault, int limit, int run_mode, vector<pair<int, int>> &cube) {
+    int run(const Fault &fault, int limit, int run_mode, vector<pair<int, int>> &cube,
+            const vector<pair<int, int>> *fixed = nullptr) {
         mode = run_mode;
         round++;
         if (round == 0) round = 1;
@@ -762,11 +764,20 @@ struct Podem {
             for (int i = 0; i < m.output_count(site); i++) push(out[i]);
         }
         imply();
+        // the inputs that an earlier fault of the same pattern fixed
+        if (fixed) {
+            for (auto [node, value] : *fixed) {
+                uint8_t b = site_stamp[node] == round ? site_value[node] : value;
+                set(node, value, b);
+            }
+            imply();
+        }
         trail.clear();
 
         while (true) {
             if (detected()) {
                 cube.clear();
+                if (fixed) cube = *fixed;
                 for (auto &decision : decisions) cube.push_back({decision.node, decision.value});
                 return 1;
             }
@@ -814,6 +825,7 @@ int main(int argc, char **argv) {
         else if (arg == "--random-max") options.random_max = stoi(next());
         else if (arg == "--random-min") options.random_min = stoi(next());
         else if (arg == "--batch") options.batch = stoul(next());
+        else if (arg == "--secondary") options.secondary = stoi(next());
         else fail("unknown option " + arg);
     }
     if (options.model.empty() || options.out.empty()) fail("usage: atpg --model FILE --out PREFIX");
@@ -953,9 +965,9 @@ int main(int argc, char **argv) {
     }
 
     // deterministic search for the rest
-    {
-        vector<Podem> engines;
-        for (int t = 0; t < options.threads; t++) engines.emplace_back(m);
+    vector<Podem> engines;
+    for (int t = 0; t < options.threads; t++) engines.emplace_back(m);
+    auto search = [&](int limit) {
         auto list = open_faults();
         size_t position = 0;
         int searched = 0, found = 0, untestable = 0, aborted = 0, missed = 0;
@@ -966,13 +978,32 @@ int main(int argc, char **argv) {
                 if (m.faults[list[position]].klass == UNTRIED) work.push_back(list[position]);
                 position++;
             }
-            vector<int> result(work.size());
+            // each test cube then takes on further faults of the same thread's share while they fit
+            vector<int> result(work.size(), -2);
             vector<vector<pair<int, int>>> cubes(work.size());
+            vector<int> owner(work.size(), -1);
             vector<thread> workers;
             for (int t = 0; t < options.threads; t++) {
                 workers.emplace_back([&, t]() {
-                    for (size_t i = t; i < work.size(); i += options.threads)
-                        result[i] = engines[t].run(m.faults[work[i]], options.backtracks, CAPTURE, cubes[i]);
+                    for (size_t i = t; i < work.size(); i += options.threads) {
+                        if (owner[i] >= 0) continue;
+                        result[i] = engines[t].run(m.faults[work[i]], limit, CAPTURE, cubes[i]);
+                        if (result[i] != 1) continue;
+                        owner[i] = i;
+                        int tries = 0;
+                        for (size_t j = i + options.threads; j < work.size() && tries < options.secondary;
+                             j += options.threads) {
+                            if (owner[j] >= 0) continue;
+                            tries++;
+                            vector<pair<int, int>> grown;
+                            if (engines[t].run(m.faults[work[j]], options.secondary_backtracks, CAPTURE, grown,
+                                               &cubes[i]) == 1) {
+                                cubes[i].swap(grown);
+                                owner[j] = i;
+                                result[j] = 2;
+                            }
+                        }
+                    }
                 });
             }
             for (auto &worker : workers) worker.join();
@@ -984,7 +1015,7 @@ int main(int argc, char **argv) {
                 workers.emplace_back([&, t]() {
                     vector<pair<int, int>> unused;
                     for (size_t i = t; i < work.size(); i += options.threads)
-                        if (result[i] == 0) free_result[i] = engines[t].run(m.faults[work[i]], options.backtracks, FREE, unused);
+                        if (result[i] == 0) free_result[i] = engines[t].run(m.faults[work[i]], limit, FREE, unused);
                 });
             }
             for (auto &worker : workers) worker.join();
@@ -997,7 +1028,10 @@ int main(int argc, char **argv) {
             for (size_t i = 0; i < work.size(); i++) {
                 searched++;
                 Fault &fault = m.faults[work[i]];
-                if (result[i] == 1) {
+                if (result[i] == 2) {
+                    targets.push_back(work[i]);
+                    found++;
+                } else if (result[i] == 1) {
                     size_t slot = 0;
                     for (; slot < merged.size(); slot++) {
                         bool agree = true;
@@ -1033,10 +1067,11 @@ int main(int argc, char **argv) {
             for (int target : targets)
                 if (m.faults[target].klass != DT) { m.faults[target].klass = ND; missed++; }
         }
-        printf("search: %d faults searched, %d tests, %d untestable, %d aborted, %d tests that missed, %.1f s\n",
-               searched, found, untestable, aborted, missed, seconds_since(start));
+        printf("search at %d backtracks: %d faults searched, %d tests, %d untestable, %d aborted, %d tests that missed, %.1f s\n",
+               limit, searched, found, untestable, aborted, missed, seconds_since(start));
         fflush(stdout);
-    }
+        };
+    search(options.backtracks);
 
     // compaction: reverse order fault simulation
     {
