@@ -33,9 +33,14 @@ python3 scripts/atpg/stil.py --meta $(5)/meta.json --run $(5)/run --stil $(5)/$(
   --report $(5)/coverage.txt --log $(5)/atpg.log
 endef
 
+# The scan chain order view is read where it exists, and traced from the netlist otherwise.
+ATPG_ORDER ?=
+ATPG_TRACED = $(ATPG_DIR)-order/watton_sf_scan_order.txt
+
 atpg: $(ATPG_NETLIST) atpg-engine
-	$(MAKE) --no-print-directory scan-order SCAN_ORDER_NETLIST=$(ATPG_NETLIST) SCAN_ORDER_OUT=$(ATPG_DIR)-order/watton_sf_scan_order.txt
-	$(call generate_patterns,$(ATPG_NETLIST),$(ATPG_DIR)-order/watton_sf_scan_order.txt,flow/atpg_protocol.json,$(ATPG_LIBERTY),$(ATPG_DIR),watton_sf)
+	$(if $(ATPG_ORDER),,$(MAKE) --no-print-directory scan-order SCAN_ORDER_NETLIST=$(ATPG_NETLIST) \
+	  SCAN_ORDER_OUT=$(ATPG_TRACED) SCAN_ORDER_DIR=$(ATPG_DIR)-order)
+	$(call generate_patterns,$(ATPG_NETLIST),$(or $(ATPG_ORDER),$(ATPG_TRACED)),flow/atpg_protocol.json,$(ATPG_LIBERTY),$(ATPG_DIR),watton_sf)
 	sed -n '1,8p' $(ATPG_DIR)/coverage.txt
 	python3 scripts/atpg/coverage_check.py --report $(ATPG_DIR)/coverage.txt --minimum $(ATPG_COVERAGE_MIN)
 

@@ -144,7 +144,7 @@ $(ECO_FINISH)/5_route_%.spef: $(ECO_FINISH)/5_route_%.txt
 # own checks of the ECO netlist and layout, each in folders of its own
 ECO_NETLIST_FINAL = $(ECO_FINAL)/watton_sf.v
 ECO_VIEWS = VIEWS_DIR=$(ECO_DIR)/views VIEWS_ODB=$(ECO_RESULTS)/6_1_fill.odb VIEWS_DEF=$(ECO_RESULTS)/6_final.def \
-  FINISH_DIR=$(ECO_FINISH) FINISH_GDS=$(ECO_FINISH)/watton_sf.gds
+  FINISH_DIR=$(ECO_FINISH) FINISH_GDS=$(ECO_FINISH)/watton_sf.gds VIEWS_PATTERNS=$(ATPG_DIR)
 
 .PHONY: eco-scan-shift eco-reset-check eco-bist-final eco-clock-check eco-power-routed eco-spare-check eco-views \
   eco-own-checks eco-signoff eco-masks
@@ -179,8 +179,11 @@ eco-spare-check: $(ECO_FINAL)/watton_sf.def $(ECO_NETLIST_FINAL)
 	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(ECO_FINAL)/watton_sf.def SPARE_NETLIST=$(ECO_NETLIST_FINAL) \
 	  SPARE_DIR=$(ECO_DIR)/spares SPARE_OPTIONS="--used $$(xargs < $(ECO_DIR)/spares_used.txt)"
 
+# the stuck-at patterns of release 1.5 join the views of the ECO netlist
 eco-views: $(ECO_FINISH)/5_route_slow.spef $(ECO_FINISH)/5_route_fast.spef $(ECO_FINISH)/watton_sf.gds
-	$(MAKE) --no-print-directory views views-check $(ECO_VIEWS)
+	$(MAKE) --no-print-directory $(ECO_DIR)/views/watton_sf_scan_order.txt $(ECO_VIEWS)
+	$(MAKE) --no-print-directory atpg ATPG_ORDER=$(ECO_DIR)/views/watton_sf_scan_order.txt
+	$(MAKE) --no-print-directory views views-check views-patterns-selftest $(ECO_VIEWS)
 
 ECO_OWN_CHECKS = eco-scan-shift eco-reset-check eco-bist-final eco-clock-check eco-spare-check eco-power-routed \
   eco-views eco-masks

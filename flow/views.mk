@@ -15,7 +15,21 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/watton_sf,.gds .lef .v _scan_order.txt) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/watton_sf_$(corner).spef $(VIEWS_DIR)/watton_sf_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/watton_sf_$(mode).sdc)
 
-.PHONY: views views-check views-check-selftest
+# stuck-at patterns and their coverage, for a netlist that has them
+VIEWS_PATTERNS ?=
+ifneq ($(VIEWS_PATTERNS),)
+VIEWS_FILES += $(VIEWS_DIR)/watton_sf.stil $(VIEWS_DIR)/watton_sf_coverage.txt
+
+$(VIEWS_DIR)/watton_sf.stil: $(VIEWS_PATTERNS)/watton_sf.stil
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/watton_sf_coverage.txt: $(VIEWS_PATTERNS)/coverage.txt
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+.PHONY: views views-check views-check-selftest views-patterns-selftest
 
 views: $(VIEWS_FILES)
 	@ls -l $^ | awk '{ printf "%-44s %12d\n", $$NF, $$5 }'
@@ -96,6 +110,7 @@ VIEWS_SIGNAL_PINS = 72
 define check_views
 CHECK_DIR=$(1) CHECK_DEF=$(VIEWS_DEF) CHECK_GDS=$(FINISH_GDS) CHECK_LIBS="$(VIEWS_LIBS_typ_1p20V_25C)" \
   CHECK_CORNERS="$(VIEWS_CORNERS)" CHECK_MODES="$(VIEWS_MODES)" CHECK_PINS=$(VIEWS_SIGNAL_PINS) CHECK_CHAINS=18 \
+  CHECK_PATTERNS=$(if $(VIEWS_PATTERNS),1,0) \
   CHECK_TIMER=sta \
   tclsh flow/views/check.tcl
 endef
@@ -114,3 +129,16 @@ views-check-selftest: $(VIEWS_FILES)
 	  || { cat $(VIEWS_DIR)/selftest/check.txt; exit 1; }
 	test $$(grep -c '^\S\+ \+FAIL ' $(VIEWS_DIR)/selftest/check.txt) -eq 1 || { cat $(VIEWS_DIR)/selftest/check.txt; exit 1; }
 	@echo "the views check caught the abstract's missing pin"
+
+# a pattern file with one chain a flop too long must fail the check, on that file alone
+views-patterns-selftest: $(VIEWS_FILES)
+	test -n "$(VIEWS_PATTERNS)"
+	rm -rf $(VIEWS_DIR)/selftest_patterns && mkdir -p $(VIEWS_DIR)/selftest_patterns
+	ln -s $(abspath $(filter-out %.stil,$(VIEWS_FILES))) $(VIEWS_DIR)/selftest_patterns/
+	sed -f tests/cases/stil_chain_length.sed $(VIEWS_DIR)/watton_sf.stil > $(VIEWS_DIR)/selftest_patterns/watton_sf.stil
+	! $(call check_views,$(VIEWS_DIR)/selftest_patterns) > $(VIEWS_DIR)/selftest_patterns/check.txt 2>&1
+	grep -q '^watton_sf.stil  *FAIL  *chain0 length 376, not 375$$' $(VIEWS_DIR)/selftest_patterns/check.txt \
+	  || { cat $(VIEWS_DIR)/selftest_patterns/check.txt; exit 1; }
+	test $$(grep -c '^\S\+ \+FAIL ' $(VIEWS_DIR)/selftest_patterns/check.txt) -eq 1 \
+	  || { cat $(VIEWS_DIR)/selftest_patterns/check.txt; exit 1; }
+	@echo "the views check caught the pattern file's chain of the wrong length"

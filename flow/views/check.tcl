@@ -306,6 +306,78 @@ if { ![file exists $order] } {
 }
 result watton_sf_scan_order.txt $failures "$chains chains, from watton_sf.v"
 
+# stuck-at patterns and their coverage, held to the chains of the scan chain order view
+if { [info exists ::env(CHECK_PATTERNS)] && $::env(CHECK_PATTERNS) } {
+  set stil $folder/watton_sf.stil
+  set failures {}
+  set compared 0
+  if { ![file exists $stil] } {
+    lappend failures "missing"
+  } elseif { ![file exists $order] } {
+    lappend failures "no scan chain order to compare"
+  } else {
+    set file [open $order]
+    set listed {}
+    set chain -1
+    while { [gets $file line] >= 0 } {
+      if { [regexp {^chain ([0-9]+): scan in (\S+), scan out (\S+), ([0-9]+) flops} $line -> chain in out length] } {
+        set order_ends($chain) [list $in $out $length]
+        set order_cells($chain) {}
+      } elseif { $chain >= 0 && [regexp {^\s+[0-9]+\s+[0-9]+\s+\S+\s+(rising|falling)\s+\S+\s+(\S+)\s*$} $line -> - cell] } {
+        lappend order_cells($chain) $cell
+      }
+    }
+    close $file
+    set file [open $stil]
+    set head ""
+    while { [gets $file line] >= 0 && ![string match "PatternBurst*" $line] } {
+      append head $line "\n"
+    }
+    close $file
+    set seen {}
+    foreach {- index body} [regexp -all -inline {ScanChain "chain([0-9]+)" \{([^\}]*)\}} $head] {
+      lappend seen $index
+      if { ![info exists order_ends($index)] } {
+        lappend failures "chain$index is not in the scan chain order"
+        continue
+      }
+      lassign $order_ends($index) in out length
+      if { ![regexp {ScanLength ([0-9]+);} $body -> stil_length] || $stil_length != $length } {
+        lappend failures "chain$index length [expr { [info exists stil_length] ? $stil_length : {none} }], not $length"
+      }
+      if { [string first "ScanIn \"$in\";" $body] < 0 || [string first "ScanOut \"$out\";" $body] < 0 } {
+        lappend failures "chain$index ports differ from $in and $out"
+      }
+      set listed_cells ""
+      regexp {ScanCells([^;]*);} $body -> listed_cells
+      set stil_cells [lmap cell [regexp -all -inline {"[^"]+"} $listed_cells] { string trim $cell {"} }]
+      if { $stil_cells != $order_cells($index) } {
+        lappend failures "chain$index cells differ from the scan chain order"
+      }
+      incr compared
+    }
+    if { [llength $seen] != $::env(CHECK_CHAINS) } {
+      lappend failures "[llength $seen] chains, not $::env(CHECK_CHAINS)"
+    }
+  }
+  result watton_sf.stil $failures "$compared chains, as in the scan chain order"
+
+  set coverage $folder/watton_sf_coverage.txt
+  set failures {}
+  set detail ""
+  if { ![file exists $coverage] } {
+    lappend failures "missing"
+  } else {
+    set file [open $coverage]
+    set text [read $file]
+    close $file
+    if { ![regexp -line {^test coverage = .* = ([0-9.]+)%$} $text -> detail] } {
+      lappend failures "no test coverage line"
+    }
+  }
+  result watton_sf_coverage.txt $failures "test coverage $detail%"
+}
+
 set failed 0
 puts [format "%-30s %-6s %s" view result detail]
 foreach row $results {
