@@ -367,6 +367,98 @@ cycle. The layout flow writes the order of every chain, flop by flop with its cl
 ``scan_chains.tsv`` in its results folder (``make place``). The SRAM macros are outside the chains and are tested
 by the BIST.
 
+Applying a pattern
+~~~~~~~~~~~~~~~~~~
+
+The stuck-at patterns of release 1.5 (``watton_sf.stil``) are applied with ``test_mode`` at 1 throughout. Each
+pattern is a scan load, one capture and an unload, and the unload of one pattern is shifted out while the next
+pattern is shifted in. Shift runs at 20 MHz, one 50 ns vector per bit, 375 vectors a load. In a shift vector the
+scan outputs are strobed at 15 ns, ``clk`` rises at 20 ns and falls at 45 ns, and the inputs change at 25 ns.
+Every chain starts with a falling-edge flop, so the bit applied in a vector enters the chain at the falling edge
+of the same vector. The 374-flop chains take one padding bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk``
+     - one pulse a vector
+     - one pulse, rising at 20 ns and falling at 45 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - 1
+     - 1, or 0 in a reset pattern
+   * - ``hit_clk``, ``ring_clk``
+     - 0
+     - 0
+   * - ``hit_data[39:0]``, ``hit_cmd``, ``ring_in``, ``ring_load``
+     - 0, and ``hit_data[17:0]`` carry the scan data
+     - set by the pattern
+   * - ``stub_data[17:0]``
+     - scan outputs
+     - compared before the pulse, where they show the last flop of each chain
+   * - ``ro_data[1:0]``, ``ring_out``
+     - not compared
+     - compared before the pulse
+   * - ``out_clk``
+     - not compared
+     - compared before the pulse, low in test mode
+
+A capture pattern applies its inputs at 0 ns of a first vector, compares the outputs at 40 ns and gives no
+clock, then holds the inputs through a second vector with the capture pulse. The rising-edge flops take their
+new values at the rising edge, and the falling-edge flops at the falling edge of the same pulse, from logic that
+already sees the new values of the rising-edge flops. The SRAM macros get the pulse as well. Their outputs
+are unknown to the patterns, and whatever reaches a flop from them is left out of the comparison.
+
+A reset pattern applies its inputs with ``rst_n``, ``ring_rst_n`` or both at 0 and ``clk`` low, which clears
+the flops of that reset at once through the test-mode bypass, and releases the resets in a second vector. The
+outputs are not compared. The unload shows which flops were cleared, and so tests the reset pins of the flops.
+
+The chain test comes first. It loads the sequence 0011 into every chain, each chain one position later than the
+chain before it, and unloads it with no capture between.
+
+Fault model
+~~~~~~~~~~~
+
+The faults are stuck-at-0 and stuck-at-1 on every pin of every standard cell of the release 1.4 final netlist,
+on the core pins of the signal pads (``p2c`` of the inputs and ``c2p`` of the outputs) and on the signal pins of
+the SRAM macros. Fill and filler cells, antenna diodes, corner and supply pads have no faults. Faults are
+collapsed by equivalence along nets with a single load and through buffers, inverters and simple AND, NAND, OR
+and NOR cells. A stuck pin in the clock tree stops the pulse at the flops behind it, for either value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+   * - DT
+     - detected by a capture or reset pattern
+   * - DI
+     - detected by the chain test
+   * - TI
+     - tied: the pin is held at the stuck value by a tie cell or a constant
+   * - UU
+     - unused: no path from the pin to a scan flop, an output or a macro input (the free spare cells, and
+       the unconnected ``Q_N`` of the flops)
+   * - AU
+     - untestable with the pins held as in the table above, or blocked by an unknown SRAM output
+   * - RE
+     - redundant: the search proves that no value of any input, flop or macro output detects it
+   * - AB
+     - aborted: the search gave up at its backtrack limit
+   * - ND
+     - not detected by any other cause
+
+Test coverage is (DT + DI) / (all - UU - TI - RE) and fault coverage is (DT + DI) / all, both over the
+collapsed faults.
+
 Spare cells
 -----------
 
