@@ -8,6 +8,8 @@ REDUNDANCY_COUNT ?= 20
 REDUNDANCY_SEED ?= 1
 REDUNDANCY_TIMEOUT ?= 600
 REDUNDANCY_JOBS ?= 2
+# set to compare two copies of the whole design instead of the fault's cone, about 40 s and 3 GB a fault
+REDUNDANCY_WHOLE ?=
 
 REDUNDANCY_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 REDUNDANCY_LIBERTY := $(REDUNDANCY_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -16,10 +18,11 @@ REDUNDANCY_BLACKBOXES := $(REDUNDANCY_LIBS)/sg13g2_io/lib/sg13g2_io_dummy.lib \
   $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
     $(REDUNDANCY_LIBS)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
-# $(call prove_redundant,NETLIST,FAULTS,CLASS,COUNT,FOLDER)
+# $(call prove_redundant,NETLIST,FAULTS,CLASS,COUNT,FOLDER[,whole])
 define prove_redundant
 { rm -rf $(5)/faults; mkdir -p $(5); python3 scripts/redundancy/prove_redundant.py --netlist $(1) --faults $(2) \
   --fault-class $(3) --count $(4) --seed $(REDUNDANCY_SEED) --jobs $(REDUNDANCY_JOBS) --timeout $(REDUNDANCY_TIMEOUT) \
+  $(if $(6)$(REDUNDANCY_WHOLE),--whole) \
   --liberty $(REDUNDANCY_LIBERTY) $(addprefix --blackbox-liberty ,$(REDUNDANCY_BLACKBOXES)) \
   --work $(5) --summary $(5)/summary.tsv > $(5)/proof.log 2>&1; }
 endef
@@ -30,9 +33,9 @@ redundancy-proof:
 	@status=0; $(call prove_redundant,$(REDUNDANCY_NETLIST),$(REDUNDANCY_FAULTS),RE,$(REDUNDANCY_COUNT),$(REDUNDANCY_DIR)) \
 	  || status=$$?; cat $(REDUNDANCY_DIR)/proof.log; exit $$status
 
-# Every redundant fault of the own case and of the small circuit must be proved, every detectable fault of the
-# own case and one of the small circuit must give a distinguishing input, and a fault list that names the wrong
-# cell must fail.
+# Every redundant fault of the own case, in its cone and in the whole design, and every one of the small circuit
+# must be proved, every detectable fault of the own case and one of the small circuit must give a distinguishing
+# input, and a fault list that names the wrong cell must fail.
 REDUNDANCY_SELFTEST := build/redundancy_small
 REDUNDANCY_CASE := tests/cases/redundancy
 REDUNDANCY_SMALL_NETLIST ?= $(ATPG_SMALL)/small.v
@@ -46,6 +49,9 @@ redundancy-proof-selftest:
 	@$(call prove_redundant,$(REDUNDANCY_CASE)/redundant_case.v,$(REDUNDANCY_CASE)/faults.tsv,RE,0,$(REDUNDANCY_SELFTEST)/case_re) \
 	  || { cat $(REDUNDANCY_SELFTEST)/case_re/proof.log; echo "a redundant fault of the own case was not proved" >&2; exit 1; }
 	@$(call expect_all,$(REDUNDANCY_SELFTEST)/case_re,PROVED)
+	@$(call prove_redundant,$(REDUNDANCY_CASE)/redundant_case.v,$(REDUNDANCY_CASE)/faults.tsv,RE,0,$(REDUNDANCY_SELFTEST)/case_whole,whole) \
+	  || { cat $(REDUNDANCY_SELFTEST)/case_whole/proof.log; echo "a redundant fault of the own case failed on the whole design" >&2; exit 1; }
+	@$(call expect_all,$(REDUNDANCY_SELFTEST)/case_whole,PROVED)
 	@! $(call prove_redundant,$(REDUNDANCY_CASE)/redundant_case.v,$(REDUNDANCY_CASE)/faults.tsv,DT,0,$(REDUNDANCY_SELFTEST)/case_dt) \
 	  || { cat $(REDUNDANCY_SELFTEST)/case_dt/proof.log; echo "the proof passed detectable faults" >&2; exit 1; }
 	@$(call expect_all,$(REDUNDANCY_SELFTEST)/case_dt,SAT)
