@@ -2,7 +2,7 @@
 set -euo pipefail
 
 missing=()
-for tool in signoff gatesyn laypnr poppy eqcheck openroad yosys klayout verilator python3 make; do
+for tool in signoff gatesyn laypnr poppy eqcheck openroad yosys klayout verilator python3 make g++; do
   command -v "$tool" >/dev/null || missing+=("$tool")
 done
 if [ ${#missing[@]} -gt 0 ]; then
