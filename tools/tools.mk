@@ -25,6 +25,18 @@ define simulate_netlist
 poppy sim -nospecify -f $(1) --top $(2) --threads 4 --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# a gate-level netlist from X on THREADS threads for at most SECONDS, the plusargs in the file list, its exit
+# status passed on: $(call simulate_gates,FILELIST,TOP,LOG,THREADS,SECONDS)
+define simulate_gates
+timeout $(5) poppy sim -nospecify -f $(1) --top $(2) --threads $(4) --build-threads $(4) --seed 1 > $(3) 2>&1
+endef
+
+# the same with the maximum delays of an SDF file on the instance SCOPE, timing checks reported only:
+# $(call simulate_gates_timed,FILELIST,TOP,LOG,THREADS,SECONDS,SCOPE,SDF)
+define simulate_gates_timed
+timeout $(5) poppy sim -sdf max:$(6)=$(7) -f $(1) --top $(2) --threads $(4) --build-threads $(4) --seed 1 > $(3) 2>&1
+endef
+
 # an RTL testbench with plusargs, one thread, its exit status passed on:
 # $(call simulate_rtl,FILELIST,TOP,LOG,PLUSARGS)
 define simulate_rtl
