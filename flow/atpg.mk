@@ -59,4 +59,11 @@ atpg-selftest: atpg-engine
 	! python3 scripts/atpg/check_classes.py --faults $(ATPG_SMALL_DIR)-spoiled/run/faults.tsv \
 	  --redundant $(ATPG_SMALL)/redundant.txt > $(ATPG_SMALL_DIR)-spoiled/check.log 2>&1
 	grep -q '^FAIL' $(ATPG_SMALL_DIR)-spoiled/check.log
-	@echo "the search proved the consensus term redundant, detected every other fault, and failed the spoiled copy"
+	sed -f $(ATPG_SMALL)/falling_after_rising.sed $(ATPG_SMALL)/small.v > $(ATPG_SMALL_DIR)-spoiled/mixed.v
+	sed -f $(ATPG_SMALL)/falling_after_rising.sed $(ATPG_SMALL)/scan_order.txt > $(ATPG_SMALL_DIR)-spoiled/mixed_order.txt
+	! python3 scripts/atpg/model.py --netlist $(ATPG_SMALL_DIR)-spoiled/mixed.v \
+	  --scan-order $(ATPG_SMALL_DIR)-spoiled/mixed_order.txt --protocol $(ATPG_SMALL)/protocol.json $(ATPG_CELLS) \
+	  --model $(ATPG_SMALL_DIR)-spoiled/mixed.model --meta $(ATPG_SMALL_DIR)-spoiled/mixed.json \
+	  > $(ATPG_SMALL_DIR)-spoiled/mixed.log 2>&1
+	grep -q 'chain 1: falling-edge flop r3 follows a rising-edge flop' $(ATPG_SMALL_DIR)-spoiled/mixed.log
+	@echo "the search proved the consensus term redundant, detected every other fault, and failed the spoiled copies"

@@ -25,6 +25,7 @@ enum { UNTRIED, DT, DI, TI, UU, AU, RE, AB, ND };
 static const char *CLASS_NAMES[] = {"ND", "DT", "DI", "TI", "UU", "AU", "RE", "AB", "ND"};
 static const int INF = 1 << 28;
 static const uint64_t ALL = ~0ULL;
+static const size_t LANES = 16;
 
 struct Options {
     string model, out;
@@ -982,17 +983,18 @@ int main(int argc, char **argv) {
             vector<int> result(work.size(), -2);
             vector<vector<pair<int, int>>> cubes(work.size());
             vector<int> owner(work.size(), -1);
+            // the faults fall into a fixed number of lanes, so that the result does not depend on the threads
             vector<thread> workers;
             for (int t = 0; t < options.threads; t++) {
                 workers.emplace_back([&, t]() {
-                    for (size_t i = t; i < work.size(); i += options.threads) {
+                    for (size_t lane = t; lane < LANES; lane += options.threads)
+                    for (size_t i = lane; i < work.size(); i += LANES) {
                         if (owner[i] >= 0) continue;
                         result[i] = engines[t].run(m.faults[work[i]], limit, CAPTURE, cubes[i]);
                         if (result[i] != 1) continue;
                         owner[i] = i;
                         int tries = 0;
-                        for (size_t j = i + options.threads; j < work.size() && tries < options.secondary;
-                             j += options.threads) {
+                        for (size_t j = i + LANES; j < work.size() && tries < options.secondary; j += LANES) {
                             if (owner[j] >= 0) continue;
                             tries++;
                             vector<pair<int, int>> grown;

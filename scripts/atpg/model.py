@@ -482,6 +482,9 @@ def finish(built):
                 raise ValueError("scan flop %s is clocked from %s in test mode" % (name, source))
             if traced != edge:
                 raise ValueError("scan flop %s: %s edge in the order view, %s traced" % (name, edge, traced))
+            # a bit must never pass two flops in one shift pulse
+            if edge == "falling" and position and chain["cells"][position - 1][1] == "rising":
+                raise ValueError("chain %d: falling-edge flop %s follows a rising-edge flop" % (chain["index"], name))
             scan_flops.append(dict(flop, chain=chain["index"], position=position, edge=edge))
 
     # second frame: falling-edge flops see the rising-edge flops already updated
@@ -726,10 +729,21 @@ def assign_units(built):
     readers = built["readers"]
     sys.setrecursionlimit(1000000)
 
+    # a spare that a change has wired into the logic belongs to the logic around it
+    constants = set(net for net, (owner, _) in built["driver"].items()
+                    if built["cells"].get(owner.cell) is not None and not built["cells"][owner.cell].inputs)
+    constants.update(("1'b0", "1'b1"))
+    wired_spares = set()
+    for instance in built["logic"]:
+        cell = built["cells"].get(instance.cell)
+        if unit_of_name(instance.name) == "spares" and cell is not None and cell.inputs:
+            if any(instance.pins.get(pin) not in constants for pin in cell.inputs if pin in instance.pins):
+                wired_spares.add(instance.name)
+
     def unit(name, active):
         if name in units:
             return units[name]
-        named = unit_of_name(name)
+        named = None if name in wired_spares else unit_of_name(name)
         if named is not None:
             units[name] = named
             return named
