@@ -490,3 +490,57 @@ review of the clock structure. The findings and what covers them:
      - none
      - None needed
      - ECO scan shift 18 of 18, whole sign-off run of the ECO configuration
+
+Review of the release 1.5 test model
+------------------------------------
+
+Release 1.5 adds stuck-at patterns for the release 1.4 netlist from the project's own pattern generator
+(integration notes, Test access). Before the patterns were released, a reviewer with no part in the generator
+worked the protocol and the capture model through the code, the RTL and the final netlist, and replayed the
+STIL files of small kit-cell circuits vector by vector in two simulators, with every fault of those circuits on an
+edited copy of the netlist. The falling-edge flops behind rising-edge ones, the clock gates, the asynchronous resets,
+the unknown SRAM outputs, the ECO's spares, the spare flops held in reset, the pad multiplexers and the clock muxes
+gave no wrong pattern and no detection claimed through an unknown value. The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A chain with a falling-edge flop behind a rising-edge one (f0, r0, f1 on one chain). The model checked only
+       each flop's edge and the first cell, so it gave patterns that failed 22 of 111 comparisons of the replay.
+       None of the 18 chains of release 1.4 has that order
+     - low
+     - The model refuses such a chain
+     - ``make atpg-selftest``: a copy of the small circuit with its last flop on the inverted clock must fail
+   * - T2
+     - The ECO's two spares and the gate in front of them counted in the spares row of the coverage report, with
+       10 faults detected, where the free spares are all unused
+     - low
+     - A spare whose inputs have left the tie nets takes the unit of the logic that it drives
+     - ``make atpg``: spares row 0 detected, and the link receiver's row, where the flag sits, gains the 10
+   * - T3
+     - The functional ``stub_data`` path (18 xnor2 cells and the A0 pins of the 18 output multiplexers, 144
+       faults) is untestable with ``test_mode`` at 1, since the multiplexers pass the chains
+     - low
+     - Stated in the integration notes (Stuck-at patterns) as a part the patterns do not cover
+     - ``make atpg``: pads row, 130 collapsed faults AU
+   * - T4
+     - The search gave each thread's share of faults to the same test cube, so 2 threads gave 5,227 patterns and
+       96.83% and 8 threads 5,419 patterns and 96.62%
+     - low
+     - The faults are shared out in 16 fixed lanes, whatever the thread count
+     - 4 and 8 threads give the same pattern and class files (run record atpg-1)
+   * - T5
+     - None: the chain test is modelled as four single shift cycles with every chain at one phase of 0011, while
+       the applied test loads from an unknown state and unloads during the next load. A cycle-by-cycle
+       simulation of the applied sequence detected every one of the 6,312 scan-enable faults counted DI, from an
+       all-0 and from an all-1 start
+     - none
+     - None needed
+     - ``make pattern-check``: the chain test and the first patterns applied serially through the pads

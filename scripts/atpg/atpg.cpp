@@ -834,6 +834,8 @@ int main(int argc, char **argv) {
     Model m;
     read_model(options, m);
     prepare_modes(m);
+    printf("options: seed %llu, %d threads, backtrack limit %d, up to %d further faults a test cube\n",
+           (unsigned long long)options.seed, options.threads, options.backtracks, options.secondary);
     printf("model: %d nodes, %zu scan flops, %zu faults\n", m.n, m.flop_q.size(), m.faults.size());
     fflush(stdout);
 

@@ -199,7 +199,7 @@ def main():
         total = sum(counter.values())
         detected = counter["DT"] + counter["DI"]
         testable = total - counter["UU"] - counter["TI"] - counter["RE"]
-        return total, detected, 100.0 * detected / testable if testable else 0.0, 100.0 * detected / total if total else 0.0
+        return total, detected, 100.0 * detected / testable if testable else None, 100.0 * detected / total if total else 0.0
 
     capture = sum(1 for pattern in patterns if pattern[0] == "C")
     reset = len(patterns) - capture
@@ -223,9 +223,10 @@ def main():
         for unit in sorted(by_unit, key=lambda name: -sum(by_unit[name].values())):
             counter = by_unit[unit]
             total, detected, test_cov, _ = coverage(counter)
-            report.write("%-20s %8d %8d %8d %6d %6d %6d %6d %6d %6d %7.2f%%\n" % (
+            shown = "%7.2f%%" % test_cov if test_cov is not None else "%8s" % "-"
+            report.write("%-20s %8d %8d %8d %6d %6d %6d %6d %6d %6d %s\n" % (
                 unit, total, counter["DT"], counter["DI"], counter["UU"], counter["TI"], counter["AU"],
-                counter["RE"], counter["AB"], counter["ND"], test_cov))
+                counter["RE"], counter["AB"], counter["ND"], shown))
         report.write("\ngenerator log:\n")
         for line in open(args.log):
             report.write("  " + line)
