@@ -117,6 +117,33 @@ $(PATCHECK_FAULT_DIR)/result.txt: $(PATCHECK_FAULT_DIR)/run_1/sim.log $(PATCHECK
 	  --out $@ > /dev/null || true
 	head -1 $@
 
+# direct part with SDF delays of the typical corner, a cross-check of the zero-delay runs
+PATCHECK_TIMER ?= sta
+PATCHECK_TOP ?= watton_sf
+PATCHECK_SPEF ?= build/eco/views/watton_sf_typ_1p20V_25C.spef
+PATCHECK_LIBRARIES := $(PATCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PATCHECK_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist,$(PATCHECK_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+PATCHECK_TIMED = $(PATCHECK_RUN)/timed
+
+pattern-check-timed: $(PATCHECK_RUN)/direct/index.json | patcheck-tools
+	rm -rf $(PATCHECK_TIMED)
+	mkdir -p $(PATCHECK_TIMED)
+	SDF_LIBRARIES="$(PATCHECK_LIBRARIES)" SDF_NETLIST=$(PATCHECK_NETLIST) SDF_TOP=$(PATCHECK_TOP) \
+	  SDF_SPEF=$(PATCHECK_SPEF) SDF_OUT=$(PATCHECK_TIMED)/typical.sdf \
+	  $(PATCHECK_TIMER) -exit -no_init -threads 2 scripts/patcheck/write_sdf.tcl > $(PATCHECK_TIMED)/sdf.log 2>&1 \
+	  || { tail -20 $(PATCHECK_TIMED)/sdf.log; exit 1; }
+	cp $(PATCHECK_RUN)/direct/index.json $(PATCHECK_TIMED)/index.json
+	$(call patcheck_files,$(PATCHECK_TIMED),$(PATCHECK_RUN)/direct/patcheck_design.sv,$(PATCHECK_RUN)/direct/netlist.v, \
+	  $(PATCHECK_RUN)/direct/patcheck_dut.sv,+steps=$(abspath $(PATCHECK_RUN))/direct/steps.txt)
+	start=$$(date +%s); status=0; \
+	  $(call simulate_gates_timed,$(PATCHECK_TIMED)/files.f,patcheck_tb,$(PATCHECK_TIMED)/sim.log,4,$(PATCHECK_SECONDS),$\
+	  patcheck_tb.wrapper.dut,$(abspath $(PATCHECK_TIMED))/typical.sdf) || status=$$?; \
+	  $(call patcheck_report,$(PATCHECK_TIMED),timed,$$status,$$(($$(date +%s) - start)))
+	grep -i 'sdf\]\|tchk\]' $(PATCHECK_TIMED)/sim.log || true
+	head -1 $(PATCHECK_TIMED)/result.txt
+	grep -q '^PASS' $(PATCHECK_TIMED)/result.txt
+
 # small circuit
 # The unmodified patterns must pass, one flipped expected bit must fail at that bit, a fault of class DT tied
 # in a copy of the netlist must fail, and an unparsed statement must fail. The kit's flops must not race.

@@ -286,7 +286,14 @@ def evaluate(args):
             detected_by["later"] += 1
         lines.append(f"detected fault {site['id']} {site['class']} {site['instance']} {site['pin']} "
                      f"stuck-at {site['stuck']} by {found} (fault list: pattern {site['pattern']})")
-    summary = (f"{len(sites)} faults, {len(sites) - len(missed)} detected, {len(missed)} missed; detected by the "
+    kinds = {}
+    for site in sites.values():
+        for kind in site["categories"].split(","):
+            if kind != "-":
+                kinds[kind] = kinds.get(kind, 0) + 1
+    units = len({site["unit"] for site in sites.values()})
+    drawn = ", ".join([f"{units} units"] + [f"{kind} {count}" for kind, count in sorted(kinds.items())])
+    summary = (f"{len(sites)} faults ({drawn}), {len(sites) - len(missed)} detected, {len(missed)} missed; detected by the "
                f"pattern of the fault list {detected_by['at its pattern']}, by an earlier pattern "
                f"{detected_by['earlier']}, by a later one {detected_by['later']}, by the chain test "
                f"{detected_by['chain test']}; {args.seconds:.0f} s")

@@ -71,9 +71,10 @@ def main():
         result.extend(f"  {error}" for error in errors[:10])
     else:
         numbers = dict(re.findall(r"(\w+) (\d+)", done.split("DONE", 1)[1]))
+        mismatches = int(numbers["mismatches"])
         counts = (f"{scope}, {numbers['vectors']} vectors, {numbers['compared']} bits compared, "
-                  f"{numbers['mismatches']} mismatches, {args.seconds:.0f} s")
-        if int(numbers["mismatches"]) == 0 and not lines:
+                  f"{mismatches} {'mismatch' if mismatches == 1 else 'mismatches'}, {args.seconds:.0f} s")
+        if mismatches == 0 and not lines:
             result.append(f"PASS {args.name}: {counts}")
         else:
             result.append(f"FAIL {args.name}: {counts}; failing: {', '.join(failing[:20])}"
