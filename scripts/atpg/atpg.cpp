@@ -37,6 +37,7 @@ struct Options {
     int reset_blocks = 1;
     size_t batch = 2048;
     int secondary = 16, secondary_backtracks = 10;
+    int trace = -1;
 };
 
 struct Fault {
@@ -509,6 +510,7 @@ struct Podem {
     struct Decision { int node; uint8_t value; bool flipped; size_t mark; };
     vector<Decision> decisions;
     int backtracks = 0;
+    bool verbose = false;
 
     explicit Podem(const Model &model) : m(model) {
         site_stamp.assign(m.n, 0);
@@ -573,6 +575,7 @@ struct Podem {
                 open_value = 1 - stuck;
             }
         }
+        goal_faulty = false;
         if (!active) {
             if (open_site < 0) conflict = true;
             return {open_site, open_value};
@@ -589,42 +592,56 @@ struct Podem {
         sort(frontier.begin(), frontier.end(), [&](int a, int b) {
             return m.distance[mode][a] != m.distance[mode][b] ? m.distance[mode][a] < m.distance[mode][b] : a < b;
         });
-        int best = -1;
         path_round++;
-        for (int node : frontier)
-            if (x_path(node)) { best = node; break; }
-        if (best < 0) { conflict = true; return {-1, 0}; }
-        const int *in = m.inputs(best);
-        int count = m.input_count(best);
-        int type = m.type[best];
-        if (type == MUX) {
-            if (differs(in[0])) {
-                if (good[in[1]] == 2) return {in[1], good[in[2]] == 2 ? 0 : 1 - good[in[2]]};
-                if (good[in[2]] == 2) return {in[2], 1 - good[in[1]]};
-                conflict = true;
-                return {-1, 0};
+        for (int node : frontier) {
+            if (!x_path(node)) continue;
+            auto goal = propagation_goal(node);
+            if (goal.first >= 0) return goal;
+        }
+        conflict = true;
+        return {-1, 0};
+    }
+
+    // a value at an unknown input that moves the difference through a gate of the frontier; an input that is
+    // known in the good machine and unknown in the faulty one is followed back in the faulty machine
+    bool goal_faulty = false;
+
+    pair<int, int> propagation_goal(int gate) {
+        const int *in = m.inputs(gate);
+        int count = m.input_count(gate);
+        int type = m.type[gate];
+        for (int pass = 0; pass < 2; pass++) {
+            const vector<uint8_t> &v = pass ? bad : good;
+            goal_faulty = pass == 1;
+            if (type == MUX) {
+                if (differs(in[0])) {
+                    if (v[in[1]] == 2) return {in[1], v[in[2]] == 2 ? 0 : 1 - v[in[2]]};
+                    if (v[in[2]] == 2) return {in[2], 1 - v[in[1]]};
+                    continue;
+                }
+                if (v[in[0]] == 2) return {in[0], differs(in[1]) ? 0 : 1};
+                continue;
             }
-            if (good[in[0]] == 2) return {in[0], differs(in[1]) ? 0 : 1};
-            conflict = true;
-            return {-1, 0};
+            int wanted = (type == AND || type == NAND) ? 1 : 0;
+            int pick = -1, pick_cost = INF;
+            for (int i = 0; i < count; i++) {
+                if (v[in[i]] != 2) continue;
+                int cost = wanted ? m.cc1[mode][in[i]] : m.cc0[mode][in[i]];
+                if (cost < pick_cost) { pick = in[i]; pick_cost = cost; }
+            }
+            if (pick >= 0) return {pick, wanted};
         }
-        int wanted = (type == AND || type == NAND) ? 1 : (type == OR || type == NOR) ? 0 : 0;
-        int pick = -1, pick_cost = INF;
-        for (int i = 0; i < count; i++) {
-            if (good[in[i]] != 2) continue;
-            int cost = wanted ? m.cc1[mode][in[i]] : m.cc0[mode][in[i]];
-            if (cost < pick_cost) { pick = in[i]; pick_cost = cost; }
-        }
-        if (pick < 0) { conflict = true; return {-1, 0}; }
-        return {pick, wanted};
+        goal_faulty = false;
+        return {-1, 0};
     }
 
     // walk back to an unassigned free source
     pair<int, int> backtrace(int node, int value) {
         const auto &cc0 = m.cc0[mode], &cc1 = m.cc1[mode];
+        const vector<uint8_t> &good = goal_faulty ? bad : this->good;
         for (int steps = 0; steps < 100000; steps++) {
             int s = m.source[mode][node];
-            if (s == SRC_FREE) return good[node] == 2 ? make_pair(node, value) : make_pair(-1, 0);
+            if (s == SRC_FREE) return this->good[node] == 2 ? make_pair(node, value) : make_pair(-1, 0);
             if (s != SRC_NONE) return {-1, 0};
             const int *in = m.inputs(node);
             int count = m.input_count(node);
@@ -786,6 +803,9 @@ struct Podem {
             auto goal = objective(fault, conflict);
             pair<int, int> choice = {-1, 0};
             if (!conflict && goal.first >= 0) choice = backtrace(goal.first, goal.second);
+            if (verbose)
+                printf("  decisions %zu frontier %zu objective %d=%d conflict %d choice %d=%d\n", decisions.size(),
+                       frontier.size(), goal.first, goal.second, conflict, choice.first, choice.second);
             if (choice.first >= 0) {
                 decisions.push_back({choice.first, (uint8_t)choice.second, false, trail.size()});
                 assign(choice.first, choice.second);
@@ -827,6 +847,7 @@ int main(int argc, char **argv) {
         else if (arg == "--random-min") options.random_min = stoi(next());
         else if (arg == "--batch") options.batch = stoul(next());
         else if (arg == "--secondary") options.secondary = stoi(next());
+        else if (arg == "--trace") options.trace = stoi(next());
         else fail("unknown option " + arg);
     }
     if (options.model.empty() || options.out.empty()) fail("usage: atpg --model FILE --out PREFIX");
@@ -838,6 +859,22 @@ int main(int argc, char **argv) {
            (unsigned long long)options.seed, options.threads, options.backtracks, options.secondary);
     printf("model: %d nodes, %zu scan flops, %zu faults\n", m.n, m.flop_q.size(), m.faults.size());
     fflush(stdout);
+
+    // one fault searched alone in capture and free mode, for diagnosis
+    if (options.trace >= 0) {
+        for (auto &fault : m.faults) {
+            if (fault.id != options.trace) continue;
+            Podem engine(m);
+            engine.verbose = true;
+            for (int mode : {CAPTURE, FREE}) {
+                vector<pair<int, int>> cube;
+                int result = engine.run(fault, options.backtracks, mode, cube);
+                printf("fault %d mode %d: result %d, %d backtracks, cube of %zu\n", fault.id, mode, result,
+                       engine.backtracks, cube.size());
+            }
+        }
+        return 0;
+    }
 
     vector<FaultSimulator> simulators;
     for (int t = 0; t < options.threads; t++) simulators.emplace_back(m);
