@@ -142,6 +142,7 @@ include flow/eco.mk
 include flow/masks.mk
 include flow/scan_order.mk
 include flow/atpg.mk
+include flow/redundancy.mk
 include flow/spare_power.mk
 
 # the whole sign-off, from the sources to the GDS
