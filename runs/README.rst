@@ -399,3 +399,13 @@ cause, fix and figures.
      - pass
      - 
      - drc-extra-5
+   * - atpg-1
+     - c08e294, the final netlist of eco-4
+     - stuck-at patterns of release 1.5: 5,507 patterns, 96.60% test coverage, 657 of 657 redundant faults proved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - atpg-1
