@@ -459,6 +459,117 @@ and NOR cells. A stuck pin in the clock tree stops the pulse at the flops behind
 Test coverage is (DT + DI) / (all - UU - TI - RE) and fault coverage is (DT + DI) / all, both over the
 collapsed faults.
 
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+The pattern file ``watton_sf.stil`` and its report ``watton_sf_coverage.txt`` are hand-off views of release 1.5
+(``make eco-views``), written by ``make atpg`` from the release 1.4 final netlist and its scan chain order. The
+figures below are those of run atpg-1, which the release run release-1.5 repeated from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Patterns
+     - the chain test, 5,495 capture patterns and 12 reset patterns
+   * - Test time at 20 MHz shift
+     - 2,082,399 vectors of 50 ns, 104.1 ms
+   * - Faults
+     - 371,946 on pins, 270,701 after collapsing
+   * - Test coverage
+     - 96.60% (95.80% over the uncollapsed faults)
+   * - Fault coverage
+     - 89.31% (90.19% uncollapsed)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Collapsed faults
+   * - DT
+     - 178,178
+   * - DI
+     - 63,585
+   * - TI
+     - 587
+   * - UU
+     - 19,204
+   * - AU
+     - 7,240
+   * - RE
+     - 636
+   * - AB
+     - 1,271
+   * - ND
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Collapsed faults
+     - Test coverage
+   * - coincidence array
+     - 105,770
+     - 99.78%
+   * - stub selector
+     - 49,945
+     - 97.58%
+   * - latency ring
+     - 37,792
+     - 93.33%
+   * - hit-map builder
+     - 27,921
+     - 99.98%
+   * - link receiver
+     - 19,490
+     - 96.65%
+   * - clock and reset
+     - 11,891
+     - 82.61%
+   * - spares
+     - 5,732
+     - all unused
+   * - register ring
+     - 4,999
+     - 99.21%
+   * - derandomizer
+     - 3,646
+     - 36.94%
+   * - BIST
+     - 2,114
+     - 99.70%
+   * - fast command
+     - 1,125
+     - 99.61%
+   * - pads
+     - 274
+     - 52.55%
+
+The anonymous cells of the netlist count in the unit of the registers that they drive. The largest parts left
+untested are these:
+
+- The SRAM shadow, about 4,600 faults: the macro pins (1,190), the logic that only feeds macro inputs, and the
+  data and scan-enable pins of the read-data flops, which take the macro outputs. The macros are tested by the
+  BIST, and the patterns treat their outputs as unknown. This is most of what the derandomizer and the latency
+  ring leave.
+- The clock-gate enables, about 2,300 faults: ``test_mode`` drives the test enable of every clock gate, so the
+  gates stay open in capture and their enable logic is never observed.
+- The functional ``stub_data`` path, 130 faults: in test mode the output multiplexers pass the chains.
+- The bend multiplexers of the stub selector, 1,164 of the 1,271 aborted faults: their select is the OR of the
+  positions of 254 rank fields, which the search must all set.
+
+A later all-layer revision would recover most of this with a clock-gate test enable driven by ``scan_en``
+instead of ``test_mode``, observation flops or a bypass at the SRAM wrappers, and an observation point on the
+stub line ahead of each output multiplexer.
+
+The patterns assume that the SRAMs hold anything, so every bit that a macro output reaches is X in the unload and
+is not compared. The 12 reset patterns compare only the unload. ``make pattern-check`` applies the chain test
+and the first patterns serially through the pads to the final netlist with the kit's cell models, loads and
+checks every pattern directly, and injects faults that the patterns detect, and ``make redundancy-proof`` proves
+the redundant faults with a SAT check of their cones (run record release-1.5).
+
 Spare cells
 -----------
 
