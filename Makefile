@@ -118,7 +118,8 @@ include flow/power.mk
 # every landing
 .PHONY: ci
 
-CI_STEPS := function enable-rules enable-rules-selftest idle-selftest eco-bench eco-bench-selftest synth place check-placed check-placed-selftest early \
+CI_STEPS := function enable-rules enable-rules-selftest idle-selftest eco-bench eco-bench-selftest atpg-selftest \
+  redundancy-proof-selftest pattern-check-selftest synth place check-placed check-placed-selftest early \
   check-floorplan check-floorplan-selftest equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check \
   reset-check-placed reset-check-selftest spare-check-placed spare-check-placed-selftest
 
@@ -143,6 +144,7 @@ include flow/masks.mk
 include flow/scan_order.mk
 include flow/atpg.mk
 include flow/redundancy.mk
+include flow/patcheck.mk
 include flow/spare_power.mk
 
 # the whole sign-off, from the sources to the GDS
@@ -163,7 +165,8 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
-# release 1.3 first, then the metal-only ECO of release 1.4 on its routed database
+# release 1.3 first, then the metal-only ECO of release 1.4 on its routed database with the stuck-at
+# patterns of release 1.5 among its own checks
 signoff: final
 	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=1; \
