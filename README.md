@@ -15,6 +15,15 @@ routed layout is in `doc/layout.png` (`make picture`).*
 
 ## Status
 
+Release 1.5 adds the manufacturing test of the release 1.4 chip: stuck-at patterns from the project's own
+pattern generator, in a STIL file with its coverage report among the hand-off views. The layout does not change,
+and the DEF, netlist and GDS of release 1.5 are those of release 1.4. The patterns reach 96.60% stuck-at test
+coverage (89.31% fault coverage) in 5,507 patterns after the chain test, 104.1 ms at 20 MHz shift (run record
+atpg-1). What is left is mostly the SRAM shadow, the clock-gate enables that the test enable holds open, and
+the bend multiplexers of the stub selector (integration notes, Stuck-at patterns). The patterns are checked on
+the final netlist with the kit's cell models, outside the generator, and every fault classed redundant is proved
+so by a SAT check of its own.
+
 Release 1.4 is a metal-only change of release 1.3: a status read of the register ring now clears `link_error`,
 so that a module whose hit link slips now and then sees each new error, also after `restart_count` has
 saturated, and can clear the flag without a core reset (Watton-SF interface, Register ring, Status reads). Two
@@ -71,6 +80,10 @@ are in run record signoff-8.
 | DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | DRC 3 of 3, LVS 23 of 23, density passed |
 | Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | the same |
 | Size | about 32,000 cells | 38,049 logic cells, and the spares apart | the same |
+| Stuck-at test coverage, release 1.4 netlist (release 1.5) | at least 95% | no patterns | 96.60% (atpg-1, `make atpg`) |
+| Stuck-at fault coverage (release 1.5) | | | 89.31% (atpg-1) |
+| Stuck-at patterns (release 1.5) | | | chain test, 5,495 capture and 12 reset patterns, 104.1 ms at 20 MHz (atpg-1) |
+| Redundant faults proved (release 1.5) | all | | 657 of 657 (atpg-1, `make redundancy-proof`) |
 
 Figures of release 1.3 come from the whole run signoff-8 and the own checks of the layout of commit 234889a in the
 main checkout, which release-1.3 built again from a clean checkout with the same DEF, netlist and GDS (sha256 of
@@ -115,7 +128,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the design and ben
 with coverage (since RTL freeze) and mutants, every bench run on the RTL with the specification's clock-gate
 and register enable rules asserted, the idle-line check on a copy of the RTL with the old empty stub code, which
 must fail, the design and bench checks of the release 1.4 patches on a patched copy, and the bench's
-`status_clear` run on the release 1.3 RTL, which must fail, synthesis with the cell count and the gated-flop share, the flow through detailed placement with the
+`status_clear` run on the release 1.3 RTL, which must fail, the pattern generator, the pattern check and the
+redundancy proof on a small circuit, synthesis with the cell count and the gated-flop share, the flow through detailed placement with the
 spare cells, the placed-design, floorplan and spare checks, the sign-off command's early check of the constraints
 on the placed DEF, the proofs that the synthesized netlist equals the RTL and the placed netlist the synthesized
 one, the scan shift and the four-state reset check. Each check of the project's own runs once on a bad input and
@@ -143,7 +157,7 @@ must fail there.
 | `make ir-map` | `doc/ir_map_vdd.png` and `doc/ir_map_vss.png` from the sign-off run's drop data |
 | `make interface-slack` | worst setup and hold slack of each interface, mode and corner, from a sign-off run's layout and parasitics (`SLACK_RUN=`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | release 1.3 from the sources with its own checks, whole sign-off run and IR maps, then the release 1.4 ECO with its own checks, whole run and IR maps |
+| `make signoff` | release 1.3 from the sources with its own checks, whole sign-off run and IR maps, then the release 1.4 ECO with its own checks, the stuck-at patterns of release 1.5 and their checks, whole run and IR maps |
 | `make metal-trial` | a metal-only change of five gates onto spare cells, on a copy of the routed layout, in `build/metal_trial` |
 | `make metal-trial-signoff` | the trial's frozen, logic, routing and goal checks against the routed layout |
 | `make eco-sources` | a copy of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
@@ -161,6 +175,11 @@ must fail there.
 | `make power-doc` | `doc/power_table.rst`, the hand-off power table of a routed power run |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, outside the whole run |
 | `make enable-rules` | every bench run on the RTL with the clock-gate and register enable rules of the specification asserted |
+| `make atpg` | stuck-at patterns of the release 1.4 netlist in `build/atpg`: STIL file, fault list and coverage report |
+| `make atpg-selftest` | the pattern generator on a small circuit with one redundant term, which it must prove redundant |
+| `make pattern-check` | the patterns on the final netlist with the kit's cell models: serially through the pads, every pattern loaded directly, and injected faults |
+| `make redundancy-proof` | a SAT proof, of its own, of the faults that the generator classes redundant (`REDUNDANCY_COUNT=0` for all) |
+| `make eco-views` | the views of the ECO layout, with the STIL file and coverage report of release 1.5 |
 
 The self-tests of the own checks are the targets of the same name with `-selftest`.
 
@@ -178,7 +197,7 @@ with the same ECO layout and SIGNOFF PASS for both of its configurations (run re
 | 1.3 | bcfa05f | the layout of release 1.3, with the spare cells | release-1.3 |
 
 The machine needs the sign-off command `signoff`, which is the project's sign-off and is not part of this
-repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, KLayout, Verilator, ImageMagick (`magick`, for the
+repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with ABC, KLayout, Verilator, g++, ImageMagick (`magick`, for the
 floorplan picture) and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis, layout, simulation and equivalence tools, their versions and which of them runs each
 step are in [tools/README.rst](tools/README.rst). `build/` is a link to a cache folder and is never committed.
 Stages depend on the content of their inputs, through stamps in `build/stamps`.
@@ -195,7 +214,7 @@ Stages depend on the content of their inputs, through stamps in `build/stamps`.
 | `eco/` | the RTL and bench patches of release 1.4 and the design file of the patched copy |
 | `doc/` | specification, interface, design review, integration notes, pinout and power tables, the floorplan and layout pictures and the IR maps |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and its stuck-at pattern generator |
 | `tests/cases/` | inputs that the project's checks are tested on |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
