@@ -21,7 +21,7 @@ PATCHECK_ORDER ?= build/eco/views/watton_sf_scan_order.txt
 PATCHECK_RUN ?= build/patcheck
 PATCHECK_PARTS ?= serial direct faults
 
-# capture patterns shifted through the pads after the chain test
+# capture patterns shifted through the pads after the chain test, 0 for all
 PATCHECK_SERIAL ?= 20
 PATCHECK_FAULT_COUNT ?= 200
 PATCHECK_SEED ?= 1
@@ -61,7 +61,8 @@ pattern-check: | patcheck-tools
 pattern-check-parts: $(foreach part,$(PATCHECK_PARTS),$(PATCHECK_RUN)/$(part)/result.txt)
 
 # testbench inputs of each part
-$(PATCHECK_RUN)/serial/index.json $(PATCHECK_RUN)/direct/index.json: $(PATCHECK_RUN)/%/index.json:
+$(PATCHECK_RUN)/serial/index.json $(PATCHECK_RUN)/direct/index.json: $(PATCHECK_RUN)/%/index.json: \
+  $(PATCHECK_STIL) $(PATCHECK_NETLIST)
 	mkdir -p $(@D)
 	python3 scripts/patcheck/prepare.py --stil $(PATCHECK_STIL) --netlist $(PATCHECK_NETLIST) \
 	  --models $(PATCHECK_PIN_MODELS) --mode $* --patterns $(PATCHECK_SERIAL) $(patcheck_order) --out $(@D) \
@@ -70,7 +71,7 @@ $(PATCHECK_RUN)/serial/index.json $(PATCHECK_RUN)/direct/index.json: $(PATCHECK_
 
 # serial: shifted through the pads
 $(PATCHECK_RUN)/serial/result.txt: $(PATCHECK_RUN)/serial/index.json
-	$(call patcheck_files,$(@D),$(@D)/patcheck_design.sv,$(PATCHECK_NETLIST),$(@D)/patcheck_dut.sv, \
+	$(call patcheck_files,$(@D),$(@D)/patcheck_design.sv,$(@D)/netlist.v,$(@D)/patcheck_dut.sv, \
 	  +steps=$(abspath $(@D))/steps.txt)
 	start=$$(date +%s); status=0; \
 	  $(call simulate_gates,$(@D)/files.f,patcheck_tb,$(@D)/sim.log,$(PATCHECK_THREADS),$(PATCHECK_SECONDS)) \
@@ -89,7 +90,7 @@ $(PATCHECK_RUN)/direct/result.txt: $(PATCHECK_RUN)/direct/index.json
 # faults: drawn from the detected classes, all behind controls of one netlist copy, two runs
 PATCHECK_FAULT_DIR = $(PATCHECK_RUN)/faults
 
-$(PATCHECK_FAULT_DIR)/controls_1.txt: $(PATCHECK_RUN)/direct/index.json
+$(PATCHECK_FAULT_DIR)/controls_1.txt: $(PATCHECK_RUN)/direct/index.json $(PATCHECK_FAULTS)
 	mkdir -p $(@D)
 	python3 scripts/patcheck/faults.py sample --faults $(PATCHECK_FAULTS) $(patcheck_order) \
 	  --count $(PATCHECK_FAULT_COUNT) --seed $(PATCHECK_SEED) --out $(@D)/sites.tsv > $(@D)/sample.log 2>&1 \
@@ -155,7 +156,7 @@ PATCHECK_SMALL = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) p
   PATCHECK_PARTS="serial direct" PATCHECK_SECONDS=120 PATCHECK_NETLIST=$(PATCHECK_SMALL_NETLIST) \
   PATCHECK_STIL=$(PATCHECK_SMALL_STIL)
 
-pattern-check-selftest: | patcheck-tools
+pattern-check-selftest: $(PATCHECK_SMALL_STIL) $(PATCHECK_SMALL_FAULTS) $(PATCHECK_SMALL_NETLIST) | patcheck-tools
 	rm -rf $(PATCHECK_SMALL_RUN)
 	mkdir -p $(PATCHECK_SMALL_RUN)/race
 	printf '%s\n' $(PATCHECK_MODELS) $(abspath tests/cases/patcheck/race_tb.v) > $(PATCHECK_SMALL_RUN)/race/files.f

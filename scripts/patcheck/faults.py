@@ -292,7 +292,8 @@ def evaluate(args):
             if kind != "-":
                 kinds[kind] = kinds.get(kind, 0) + 1
     units = len({site["unit"] for site in sites.values()})
-    drawn = ", ".join([f"{units} units"] + [f"{kind} {count}" for kind, count in sorted(kinds.items())])
+    drawn = ", ".join([f"{units} unit{'' if units == 1 else 's'}"] +
+                      [f"{kind} {count}" for kind, count in sorted(kinds.items())])
     summary = (f"{len(sites)} faults ({drawn}), {len(sites) - len(missed)} detected, {len(missed)} missed; detected by the "
                f"pattern of the fault list {detected_by['at its pattern']}, by an earlier pattern "
                f"{detected_by['earlier']}, by a later one {detected_by['later']}, by the chain test "

@@ -4,6 +4,17 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
             "tri", "wand", "wor", "parameter", "localparam", "defparam", "specify", "endspecify", "begin", "end",
             "initial", "always", "function", "endfunction", "task", "endtask", "generate", "endgenerate",
             "genvar", "primitive", "table", "endtable", "endprimitive", "integer", "real", "time", "logic"}
+# reserved words of IEEE 1364-2005, which the simulator applies to a netlist
+RESERVED = set("""
+    always and assign automatic begin buf bufif0 bufif1 case casex casez cell cmos config deassign default defparam
+    design disable edge else end endcase endconfig endfunction endgenerate endmodule endprimitive endspecify
+    endtable endtask event for force forever fork function generate genvar highz0 highz1 if ifnone incdir include
+    initial inout input instance integer join large liblist library localparam macromodule medium module nand
+    negedge nmos nor noshowcancelled not notif0 notif1 or output parameter pmos posedge primitive pull0 pull1
+    pulldown pullup pulsestyle_ondetect pulsestyle_onevent rcmos real realtime reg release repeat rnmos rpmos rtran
+    rtranif0 rtranif1 scalared showcancelled signed small specify specparam strong0 strong1 supply0 supply1 table
+    task time tran tranif0 tranif1 tri tri0 tri1 triand trior trireg unsigned use uwire vectored wait wand weak0
+    weak1 while wire wor xnor xor""".split())
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(rf"(?m)^[ \t]*([A-Za-z_][\w$]*)[ \t\n]+(?:#\s*\([^;]*?\)\s*)?({IDENTIFIER})\s*\(")
 DECLARATION = re.compile(rf"\b(input|output|inout|wire)\s+(?:wire\s+|logic\s+|reg\s+)?(\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\]\s*)?"
@@ -100,7 +111,8 @@ class Netlist:
     def __init__(self, path, top=None):
         self.path = path
         self.text = open(path).read()
-        modules = [(match.group(1), match.start()) for match in re.finditer(r"(?m)^\s*module\s+(\w+)", self.text)]
+        modules = [(unescape(match.group(1)), match.start())
+                   for match in re.finditer(r"(?m)^\s*module\s+(\\\S+|\w+)", self.text)]
         if not modules:
             raise NetlistError(f"{path}: no module")
         if top is None:
@@ -156,6 +168,14 @@ class Netlist:
         missing = [name for name in self.port_order if name not in self.ports]
         if missing:
             raise NetlistError(f"{self.path}: ports without a direction: {', '.join(missing[:5])}")
+
+    def simulation_text(self, text=None):
+        """the netlist text, or an edit of it, with a top module named by a reserved word escaped"""
+        text = self.text if text is None else text
+        if self.top not in RESERVED:
+            return text
+        header = re.compile(rf"module\s+{self.top}\b").search(text, self.start)
+        return text[:header.start()] + f"module \\{self.top} " + text[header.end():]
 
     def port_bit(self, signal):
         """the port and bit of a pattern signal, the bit None for a scalar port"""

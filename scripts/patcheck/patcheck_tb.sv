@@ -16,21 +16,15 @@ module patcheck_tb;
   int vectors;
   int shown;
   int show_limit = 100;
-  bit stop_early;
   bit dump;
 
-  task automatic read_steps(string path);
-    int file;
+  function automatic string next_line(int file);
     string line;
-    file = $fopen(path, "r");
-    if (file == 0) $fatal(1, "cannot open %s", path);
-    while ($fgets(line, file) > 0) begin
-      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
-        line = line.substr(0, line.len() - 2);
-      if (line.len() > 0) steps.push_back(line);
-    end
-    $fclose(file);
-  endtask
+    if ($fgets(line, file) <= 0) return "";
+    while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+      line = line.substr(0, line.len() - 2);
+    return line;
+  endfunction
 
   function automatic void mismatch(string text);
     mismatches++;
@@ -106,45 +100,46 @@ module patcheck_tb;
     end
   endtask
 
-  task automatic run_steps(output int first_failure);
-    first_failure = -1;
-    foreach (steps[index]) begin
-      int counted;
-      counted = mismatches;
-      case (steps[index][0])
-        "V": apply_vector(index, steps[index]);
-        "F": load_flops(index, steps[index]);
-        "R": wrapper.patcheck_load_enable = 1'b0;
-        "U": unload_flops(index, steps[index]);
-        default: $fatal(1, "step %0d: unknown kind", index);
-      endcase
-      if (mismatches != counted && first_failure < 0) first_failure = index;
-      if (stop_early && first_failure >= 0) begin
-        wrapper.patcheck_load_enable = 1'b0;
-        return;
-      end
-    end
+  task automatic run_step(int index, string line, inout int first_failure);
+    int counted;
+    counted = mismatches;
+    case (line[0])
+      "V": apply_vector(index, line);
+      "F": load_flops(index, line);
+      "R": wrapper.patcheck_load_enable = 1'b0;
+      "U": unload_flops(index, line);
+      default: $fatal(1, "step %0d: unknown kind", index);
+    endcase
+    if (mismatches != counted && first_failure < 0) first_failure = index;
   endtask
 
   initial begin
     string path;
+    int file;
     int first_failure;
+    int count;
     if (!$value$plusargs("steps=%s", path)) $fatal(1, "no +steps=FILE");
     void'($value$plusargs("show=%d", show_limit));
     dump = $test$plusargs("dump");
-    read_steps(path);
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
 `ifdef PATCHECK_FAULTS
+    // every fault runs the steps from the start and stops at its first mismatch
     begin
+      string line;
       string list;
-      int file;
       int site;
       int pin;
       int stuck;
-      int count;
+      line = next_line(file);
+      while (line.len() > 0) begin
+        steps.push_back(line);
+        line = next_line(file);
+      end
       if (!$value$plusargs("controls=%s", list)) $fatal(1, "no +controls=FILE");
+      $fclose(file);
       file = $fopen(list, "r");
       if (file == 0) $fatal(1, "cannot open %s", list);
-      stop_early = 1;
       count = 0;
       while ($fscanf(file, "%d %d %d", site, pin, stuck) == 3) begin
         wrapper.patcheck_stuck0 = '0;
@@ -153,20 +148,34 @@ module patcheck_tb;
         if (pin >= 0 && stuck == 1) wrapper.patcheck_stuck1[pin] = 1'b1;
         mismatches = 0;
         shown = 0;
-        run_steps(first_failure);
+        first_failure = -1;
+        foreach (steps[index]) begin
+          run_step(index, steps[index], first_failure);
+          if (first_failure >= 0) break;
+        end
+        wrapper.patcheck_load_enable = 1'b0;
         if (first_failure >= 0) $display("FAULT %0d DETECTED %0d at %0t", site, first_failure, $time);
         else $display("FAULT %0d MISSED %0d at %0t", site, steps.size(), $time);
         count++;
       end
-      $fclose(file);
       $display("PATCHECK DONE sites %0d steps %0d", count, steps.size());
     end
 `else
-    stop_early = $test$plusargs("stop");
-    run_steps(first_failure);
-    $display("PATCHECK DONE steps %0d vectors %0d compared %0d mismatches %0d", steps.size(), vectors, compared,
-             mismatches);
+    begin
+      string line;
+      first_failure = -1;
+      count = 0;
+      line = next_line(file);
+      while (line.len() > 0) begin
+        run_step(count, line, first_failure);
+        count++;
+        line = next_line(file);
+      end
+      $display("PATCHECK DONE steps %0d vectors %0d compared %0d mismatches %0d", count, vectors, compared,
+               mismatches);
+    end
 `endif
+    $fclose(file);
     $finish;
   end
 endmodule

@@ -52,7 +52,7 @@ def wrapper_text(netlist, inputs, outputs, cells):
         port, bit = netlist.port_bit(signal)
         lines.append(f"  assign pins_out[{index}] = {escape(port)}{'' if bit is None else f'[{bit}]'};")
     connections = ", ".join(f".{escape(name)}({escape(name)})" for name in netlist.port_order)
-    lines.append(f"  {netlist.top} dut ({connections});")
+    lines.append(f"  \\{netlist.top}  dut ({connections});")
     if "patcheck_load_enable" not in controls:
         lines.append("  logic patcheck_load_enable;")
         lines.append("  logic [patcheck_design::FLOPS-1:0] patcheck_load_value;")
@@ -106,7 +106,7 @@ def load_netlist_text(netlist, cells):
                      f".S(patcheck_load_enable), .X(patcheck_scan_in_{index}));\n")
     edits.append((netlist.body_start, netlist.body_start, "".join(wires)))
     edits.append((netlist.end, netlist.end, "".join(muxes)))
-    return edit_text(netlist.text, edits)
+    return netlist.simulation_text(edit_text(netlist.text, edits))
 
 
 def check_design(stil, netlist, expander, cell_pins, order):
@@ -183,10 +183,12 @@ def main():
     cells = [cell for chain in stil.chains for cell in chain.cells]
     with open(os.path.join(args.out, "patcheck_design.sv"), "w") as out:
         out.write(package_text(stil, expander, len(cells)))
-    if args.mode == "direct":
-        with open(os.path.join(args.out, "netlist.v"), "w") as out:
+    with open(os.path.join(args.out, "netlist.v"), "w") as out:
+        if args.mode == "direct":
             out.write(load_netlist_text(netlist, cells))
-        netlist = Netlist(os.path.join(args.out, "netlist.v"), netlist.top)
+        else:
+            out.write(netlist.simulation_text())
+    netlist = Netlist(os.path.join(args.out, "netlist.v"), netlist.top)
     with open(os.path.join(args.out, "patcheck_dut.sv"), "w") as out:
         out.write(wrapper_text(netlist, expander.inputs, expander.outputs, cells))
     with open(os.path.join(args.out, "steps.txt"), "w") as out:
