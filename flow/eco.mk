@@ -185,10 +185,10 @@ eco-views: $(ECO_FINISH)/5_route_slow.spef $(ECO_FINISH)/5_route_fast.spef $(ECO
 	$(MAKE) --no-print-directory atpg ATPG_ORDER=$(ECO_DIR)/views/watton_sf_scan_order.txt
 	$(MAKE) --no-print-directory views views-check views-patterns-selftest $(ECO_VIEWS)
 
-# The views bring the stuck-at patterns of release 1.5, which the pattern check and the proof of every
-# redundant fault then take.
+# The views bring the stuck-at patterns of release 1.5. The pattern check then shifts every one of them
+# through the pads, and every redundant fault is proved.
 ECO_OWN_CHECKS = eco-scan-shift eco-reset-check eco-bist-final eco-clock-check eco-spare-check eco-power-routed \
-  eco-views eco-masks pattern-check "redundancy-proof REDUNDANCY_COUNT=0"
+  eco-views eco-masks "pattern-check PATCHECK_SERIAL=0" "redundancy-proof REDUNDANCY_COUNT=0"
 
 eco-own-checks: eco
 	@failed=""; for check in $(ECO_OWN_CHECKS); do \

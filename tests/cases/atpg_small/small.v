@@ -1,6 +1,6 @@
 // two scan chains with falling-edge heads, a clock gate and one redundant term:
 // y = a.b + !a.c + b.c, where the consensus term b.c can never be observed
-module small (clk, rst_n, scan_en, si0, si1, a, b, c, so0, so1, y, z);
+module small_circuit (clk, rst_n, scan_en, si0, si1, a, b, c, so0, so1, y, z);
   input clk, rst_n, scan_en, si0, si1, a, b, c;
   output so0, so1, y, z;
   wire ck, ckn, gck, rb, a_n, ab, anc, bc;
