@@ -113,4 +113,25 @@ faults are now detected, the clock-gate faults are AU, and the proof passed 657 
 
    657 of 657 faults proved redundant in 53 s, summary in build/redundancy_all/summary.tsv
 
-Not done here: the gate-level check of the patterns (``make pattern-check``), which the release run makes.
+Gate-level check
+----------------
+
+``make pattern-check`` read the STIL file of this run itself and simulated the final netlist with the kit's cell
+models in 144 s, at two runs of two threads:
+
+.. code-block:: text
+
+   PASS serial: chain test and patterns 1 to 20, 8313 vectors, 136755 bits compared, 0 mismatches, 4 s
+   PASS direct: patterns 1 to 5507, 22781 vectors, 35810550 bits compared, 0 mismatches, 9 s
+   PASS faults: 200 faults (11 units, clock gate SCE 4, falling-edge flop 4, reset pin 22, spare 4), 200 detected, 0 missed; detected by the pattern of the fault list 6, by an earlier pattern 142, by a later one 0, by the chain test 52; 118 s
+   PASS pattern check
+
+The kit's flops did not race in the simulator, at zero delay as with the specify delays kept: its own case
+(``tests/cases/patcheck/race_tb.v``, flops 5 to 20 buffers deeper in the clock tree than their drivers) passes,
+where an open simulator let 7 of 10 bits race, and 100 random capture patterns gave the same 658,627 bits with
+the kit's models, with Liberty-made ones and with delays of the typical corner. ``make pattern-check-timed`` ran
+the direct part with those delays and passed on all 5,507 patterns in 640 s. Its timing checks reported 26,577 hold
+violations, all at the SRAMs, whose model holds a fixed 1.0 ns hold time, and none at a flop. An earlier pattern
+file of 5,419 patterns passed when every pattern was shifted through the pads (2,049,135 vectors, 0 mismatches,
+757 s), which ``make signoff`` now does. No clock-gate GATE fault is detected, so none could be drawn for
+injection.
