@@ -565,10 +565,15 @@ instead of ``test_mode``, observation flops or a bypass at the SRAM wrappers, an
 stub line ahead of each output multiplexer.
 
 The patterns assume that the SRAMs hold anything, so every bit that a macro output reaches is X in the unload and
-is not compared. The 12 reset patterns compare only the unload. ``make pattern-check`` applies the chain test
-and the first patterns serially through the pads to the final netlist with the kit's cell models, loads and
-checks every pattern directly, and injects faults that the patterns detect, and ``make redundancy-proof`` proves
-the redundant faults with a SAT check of their cones (run record release-1.5).
+is not compared. The 12 reset patterns compare only the unload.
+
+``make pattern-check`` reads the STIL file and simulates the final netlist with the kit's cell models. In the
+release run release-1.5 it shifted the chain test and all 5,507 patterns through the pads (2,082,399 vectors),
+loaded and checked every pattern directly as well, with 35,810,550 bits compared and no mismatch each time, and
+made each of 200 faults that the patterns detect, drawn over every unit and including clock-gate test enables,
+falling-edge flops, reset pins and the ECO's spares, fail a pattern. ``make redundancy-proof`` proved all 657
+faults classed redundant with a SAT check of their cones, of its own. The simulation with typical-corner delays
+passed on every pattern (run record atpg-1).
 
 Spare cells
 -----------

@@ -409,3 +409,13 @@ cause, fix and figures.
      - 
      - 
      - atpg-1
+   * - release-1.5
+     - 2e7cd70 (tag ``v1.5``), clean checkout
+     - release 1.3, its ECO and the stuck-at patterns: SIGNOFF PASS for both, every pattern passed through the pads, 657 of 657 redundant faults proved, 76 min
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
+     - release-1.5

@@ -24,6 +24,13 @@ the bend multiplexers of the stub selector (integration notes, Stuck-at patterns
 the final netlist with the kit's cell models, outside the generator, and every fault classed redundant is proved
 so by a SAT check of its own.
 
+Release 1.5 is commit 2e7cd70 (tag `v1.5`). `make signoff` ran once from a clean checkout of it (run record
+release-1.5, 76 min): it built release 1.3 with **SIGNOFF PASS** (29 passed) and the release 1.4 ECO with
+**SIGNOFF PASS** for `watton_sf-eco` (30 passed, frozen 10 of 10), with the same final DEF, netlist and GDS as
+release 1.4 (GDS a1954e1c), then generated the same patterns as atpg-1, shifted every one of them through the
+pads of the final netlist with no mismatch, detected each of 200 injected faults and proved all 657 faults
+classed redundant. Partial-load power stays pending, as below.
+
 Release 1.4 is a metal-only change of release 1.3: a status read of the register ring now clears `link_error`,
 so that a module whose hit link slips now and then sees each new error, also after `restart_count` has
 saturated, and can clear the flag without a core reset (Watton-SF interface, Register ring, Status reads). Two
@@ -80,10 +87,11 @@ are in run record signoff-8.
 | DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | DRC 3 of 3, LVS 23 of 23, density passed |
 | Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | the same |
 | Size | about 32,000 cells | 38,049 logic cells, and the spares apart | the same |
-| Stuck-at test coverage, release 1.4 netlist (release 1.5) | at least 95% | no patterns | 96.60% (atpg-1, `make atpg`) |
-| Stuck-at fault coverage (release 1.5) | | | 89.31% (atpg-1) |
-| Stuck-at patterns (release 1.5) | | | chain test, 5,495 capture and 12 reset patterns, 104.1 ms at 20 MHz (atpg-1) |
-| Redundant faults proved (release 1.5) | all | | 657 of 657 (atpg-1, `make redundancy-proof`) |
+| Stuck-at test coverage, release 1.4 netlist (release 1.5) | at least 95% | no patterns | 96.60% (atpg-1 and release-1.5, `make atpg`) |
+| Stuck-at fault coverage (release 1.5) | | | 89.31% (atpg-1 and release-1.5) |
+| Stuck-at patterns (release 1.5) | | | chain test, 5,495 capture and 12 reset patterns, 104.1 ms at 20 MHz (atpg-1 and release-1.5) |
+| Redundant faults proved (release 1.5) | all | | 657 of 657 (atpg-1 and release-1.5, `make redundancy-proof`) |
+| Patterns on the final netlist, kit cell models (release 1.5) | all pass | | all 5,507 through the pads and loaded directly, 0 mismatches; 200 of 200 injected faults detected (release-1.5) |
 
 Figures of release 1.3 come from the whole run signoff-8 and the own checks of the layout of commit 234889a in the
 main checkout, which release-1.3 built again from a clean checkout with the same DEF, netlist and GDS (sha256 of
@@ -93,7 +101,8 @@ files. The setup at a D pin or macro input was read
 from each run's layout and parasitics by `make interface-slack`. The IR maps, the power table, the pinout and the
 layout and floorplan pictures in `doc/` are those of the release 1.4 layout.
 
-The hand-off items are the GDS and the views of `make views` (the scan chain order among them), the pinout table `doc/pinout.rst` (`make pinout`),
+The hand-off items are the GDS and the views of `make views` (the scan chain order among them, and in the views of
+the ECO layout the STIL pattern file and its coverage report), the pinout table `doc/pinout.rst` (`make pinout`),
 the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR maps and the integration notes
 `doc/integration.rst`. The integration notes list every known limit in plain words. The main ones:
 
@@ -195,6 +204,7 @@ with the same ECO layout and SIGNOFF PASS for both of its configurations (run re
 | 1.1 | bb9d502 | the layout of release 1.1, the power recovery of release 1.0 | release-1.1 |
 | 1.2 | c9cb4d8 | the layout of release 1.1, then the ECO of release 1.2 on its routed database, with the patches of `eco/` in that commit | release-1.2 |
 | 1.3 | bcfa05f | the layout of release 1.3, with the spare cells | release-1.3 |
+| 1.4 | cb22db2 | the layout of release 1.3, then the metal-only ECO of release 1.4 on its routed database | release-1.4 |
 
 The machine needs the sign-off command `signoff`, which is the project's sign-off and is not part of this
 repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with ABC, KLayout, Verilator, g++, ImageMagick (`magick`, for the
