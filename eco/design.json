@@ -73,7 +73,8 @@
       "+test=ring_config",
       "+test=derandomizer_full",
       "+test=random",
-      "+test=status_clear"
+      "+test=status_clear",
+      "+test=hold_switch"
     ]
   },
   "spec": "doc/specification.rst",
