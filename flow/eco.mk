@@ -40,57 +40,82 @@ $(ECO_NETLIST): $(STAMPS)/eco_rtl.sha
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco-bench
 
-# The bench's status-read run must fail on the release 1.3 RTL with the patched bench.
+# Each change's own bench run must fail on the RTL before it, with the patched bench: status_clear on the
+# release 1.3 RTL, and hold_switch on the release 1.4 RTL, whose latency ring is that of release 1.3.
 ECO_SELFTEST := $(ECO_DIR)/bench_selftest
 ECO_RELEASE_RTL = $(foreach file,$(ECO_SOURCES),$(file)=$(patsubst $(ECO_SRC)/%,%,$(file)))
-ECO_TEST := status_clear
+ECO_HOLD_CATEGORY := readout
+ECO_SELFTEST_RUNS = status_clear:release_1.3:status_clear:$(subst $(space),$(comma),$(ECO_RELEASE_RTL)) \
+  hold_switch:release_1.4:$(ECO_HOLD_CATEGORY):$(ECO_SRC)/rtl/latency_ring.sv=rtl/latency_ring.sv
+comma := ,
+space := $(subst ,, )
 
 eco-bench-selftest: $(ECO_SRC)/applied | rules-tools
 	rm -rf $(ECO_SELFTEST)
-	mkdir -p $(ECO_SELFTEST)
 	test -n "$(ECO_SOURCES)"
-	RULES_DESIGN=eco/design.json RULES_CHECKER=$(ECO_SRC)/tb/enable_rules.sv \
-	  python3 -c "$$RULES_LISTS" $(ECO_SELFTEST) $(ECO_RELEASE_RTL)
-	grep -qx '+test=$(ECO_TEST)' $(ECO_SELFTEST)/runs
-	! grep -q '^$(abspath $(ECO_SRC))/rtl/' $(ECO_SELFTEST)/files.f
-	@status=0; $(call simulate_rtl,$(ECO_SELFTEST)/files.f,$$(cat $(ECO_SELFTEST)/top),$(ECO_SELFTEST)/run.log,+test=$(ECO_TEST)) \
-	  || status=$$?; log=$(ECO_SELFTEST)/run.log; \
-	  if [ $$status -eq 124 ]; then echo "the $(ECO_TEST) run timed out ($$log)"; exit 1; fi; \
-	  if grep -q '^BENCH PASS$$' $$log; then echo "the $(ECO_TEST) run passed on the release 1.3 RTL ($$log)"; exit 1; fi; \
-	  if ! grep -q '^check failed \[$(ECO_TEST)\]' $$log; then \
-	    echo "the $(ECO_TEST) run failed without a failure of its own check ($$log)"; grep -m 2 '^check failed' $$log; \
+	! grep -q '^+++ b/rtl/latency_ring.sv' eco/rtl.patch
+	@for entry in $(ECO_SELFTEST_RUNS); do \
+	  IFS=: read -r test release category swaps <<< "$$entry"; release=$${release/_/ }; folder=$(ECO_SELFTEST)/$$test; mkdir -p $$folder; \
+	  RULES_DESIGN=eco/design.json RULES_CHECKER=$(ECO_SRC)/tb/enable_rules.sv \
+	    python3 -c "$$RULES_LISTS" $$folder $${swaps//,/ } || exit 1; \
+	  grep -qx "+test=$$test" $$folder/runs || { echo "eco/design.json has no run $$test"; exit 1; }; \
+	  for swap in $${swaps//,/ }; do grep -qx "$$(realpath -s $${swap#*=})" $$folder/files.f \
+	    || { echo "$${swap#*=} is not in the file list of the $$test run"; exit 1; }; done; \
+	  status=0; $(call simulate_rtl,$$folder/files.f,$$(cat $$folder/top),$$folder/run.log,+test=$$test) \
+	    || status=$$?; log=$$folder/run.log; \
+	  if [ $$status -eq 124 ]; then echo "the $$test run timed out ($$log)"; exit 1; fi; \
+	  if grep -q '^BENCH PASS$$' $$log; then echo "the $$test run passed on the $$release RTL ($$log)"; exit 1; fi; \
+	  if ! grep -q "^check failed \[$$category\]" $$log; then \
+	    echo "the $$test run failed without a failure of its $$category check ($$log)"; grep -m 2 '^check failed' $$log; \
 	    grep -m 1 '^BENCH FAIL' $$log; exit 1; fi; \
-	  grep -m 1 '^check failed \[$(ECO_TEST)\]' $$log; grep -m 1 '^BENCH FAIL' $$log; \
-	  echo "the $(ECO_TEST) run caught the release 1.3 RTL (exit $$status)"
+	  grep -m 1 "^check failed \[$$category\]" $$log; grep -m 1 '^BENCH FAIL' $$log; \
+	  echo "the $$test run caught the $$release RTL (exit $$status)"; \
+	done
 
-# the ECO stage on the routed database of release 1.3
+# the ECO stages on the routed database of release 1.3
+# The link_error change of release 1.4 is made first, and the traffic_hold change of release 1.6 on its
+# routed database, so that the second leaves the routing of the first as it was.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/watton_sf/eco
 ECO_FINAL = $(ECO_DIR)/final
 ECO_FINISH = $(ECO_DIR)/finish
+ECO_STATUS_READ = $(ECO_DIR)/status_read
 
 .PHONY: eco eco-route
 
 eco: $(ECO_FINAL)/watton_sf.def $(ECO_FINAL)/watton_sf.gds $(ECO_FINAL)/watton_sf.v
 eco-route: $(ECO_RESULTS)/5_route.odb
 
-$(eval $(call content_stamp,eco_stage,$(FLOW_RESULTS)/5_route.odb flow/eco_metal.tcl flow/route.tcl flow/fastroute.tcl \
-  flow/config.mk))
-$(STAMPS)/eco_stage.sha: $(FLOW_RESULTS)/5_route.odb
-
-ECO_STAGE = ECO_DRC_REPORT=$(abspath $(ECO_DIR)/drc.rpt) MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) \
+ECO_STAGE = MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
   $(foreach layer,METAL2 METAL3 METAL4 METAL5,ROUTE_ADJUST_$(layer)=$(call config_value,ROUTE_ADJUST_$(layer)))
 
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_stage.sha | flow-router
-	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
-	$(ECO_STAGE) ECO_IN_ODB=$(abspath $(FLOW_RESULTS)/5_route.odb) ECO_OUT_ODB=$(abspath $@) \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco_metal.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
+# $(call eco_edit,SCRIPT,INPUT,OUTPUT,FOLDER)
+define eco_edit
+mkdir -p $(dir $(3)) $(4)
+$(ECO_STAGE) ECO_DRC_REPORT=$(abspath $(4)/drc.rpt) ECO_IN_ODB=$(abspath $(2)) ECO_OUT_ODB=$(abspath $(3)) \
+  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(1) > $(4)/eco.log 2>&1 \
+  || { tail -20 $(4)/eco.log; rm -f $(3); exit 1; }
+grep '^eco:\|DRT-0199\|ANT-000' $(4)/eco.log
+test ! -s $(4)/drc.rpt
+sed -n 's/^eco: \(spare_[a-z0-9]*_[a-z0-9]*\) .*/\1/p' $(4)/eco.log > $(4)/spares_used.txt
+test -s $(4)/spares_used.txt
+endef
+
+ECO_SCRIPTS := flow/eco_common.tcl flow/route.tcl flow/fastroute.tcl flow/config.mk
+
+$(eval $(call content_stamp,eco_stage,$(FLOW_RESULTS)/5_route.odb flow/eco_metal.tcl $(ECO_SCRIPTS)))
+$(STAMPS)/eco_stage.sha: $(FLOW_RESULTS)/5_route.odb
+
+$(ECO_STATUS_READ)/5_route.odb: $(STAMPS)/eco_stage.sha | flow-router
+	$(call eco_edit,flow/eco_metal.tcl,$(FLOW_RESULTS)/5_route.odb,$@,$(ECO_STATUS_READ))
+
+$(eval $(call content_stamp,eco_hold_stage,$(ECO_STATUS_READ)/5_route.odb flow/eco_traffic_hold.tcl $(ECO_SCRIPTS)))
+$(STAMPS)/eco_hold_stage.sha: $(ECO_STATUS_READ)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_hold_stage.sha | flow-router
+	$(call eco_edit,flow/eco_traffic_hold.tcl,$(ECO_STATUS_READ)/5_route.odb,$@,$(ECO_DIR)/traffic_hold)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	grep '^eco:\|DRT-0199\|ANT-000' $(ECO_DIR)/eco.log
-	test ! -s $(ECO_DIR)/drc.rpt
-	sed -n 's/^eco: \(spare_[a-z0-9]*_[a-z0-9]*\) .*/\1/p' $(ECO_DIR)/eco.log > $(ECO_DIR)/spares_used.txt
-	test -s $(ECO_DIR)/spares_used.txt
+	cat $(ECO_STATUS_READ)/spares_used.txt $(ECO_DIR)/traffic_hold/spares_used.txt > $(ECO_DIR)/spares_used.txt
 
 $(eval $(call content_stamp,eco_final,$(ECO_RESULTS)/5_route.odb flow/config.mk))
 $(STAMPS)/eco_final.sha: $(ECO_RESULTS)/5_route.odb

@@ -108,9 +108,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chains, their muxes ahead of the stub pads and the clock gates' test enables are added in layout; test mode is covered by the project's scan shift simulation"
 
-# The spares make the new next state of link_error by wiring alone. The change reroutes seven nets: the
-# transfer strobe and read_fail, which gain a load each, the old next state, which moves from the flag's D pin
-# to the mux, the two new nets of the inverter and the mux, and the two tie nets that lose their loads.
+# The spares make both changes by wiring alone. The link_error change reroutes seven nets: the transfer
+# strobe and read_fail, which gain a load each, the old next state, which moves from the flag's D pin to the mux,
+# the two new nets of the inverter and the mux, and the two tie nets that lose their loads. The traffic_hold
+# change reroutes five: the free term, which moves from the ring write's nand2 to the mux, the existing
+# !bist_select, which takes its place, the entry load term, which gains the mux, the mux's new output and its
+# tie net.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -129,4 +132,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 12
