@@ -29,9 +29,10 @@ interface-slack:
 	@column -t -s '	' $(SLACK_DIR)/table.tsv
 	@grep -h '^PATH' $(foreach case,$(SLACK_CASES),$(SLACK_DIR)/$(subst :,-,$(case)).txt) | cut -f2- | column -t -s '	' 
 
-# setup at the slow corner and hold at the fast one of the worst func path through each pin of SLACK_PINS
-#   make path-slack SLACK_RUN=build/signoff/eco-5 SLACK_PINS="spare_b02x06_mux2/X"
+# setup at the slow corner and hold at the fast one of the worst path through each pin of SLACK_PINS
+#   make path-slack SLACK_RUN=build/signoff/eco-5 SLACK_PINS="spare_b02x06_mux2/X" [SLACK_MODE=bist]
 SLACK_PINS ?=
+SLACK_MODE ?= func
 
 .PHONY: path-slack
 
@@ -41,7 +42,7 @@ path-slack:
 	@for case in slow:max fast:min; do corner=$${case%:*}; spef=$$(ls $(SLACK_RUN)/parasitics/$${corner}_*.spef | head -1); \
 	  test -n "$$spef" || { echo "path-slack: no $$corner parasitics in $(SLACK_RUN)" >&2; exit 1; }; \
 	  libs="$(FINISH_LIBS_slow)"; if [ $$corner = fast ]; then libs="$(FINISH_LIBS_fast)"; fi; \
-	  SLACK_LIBS="$$libs" SLACK_ODB=$(SLACK_RUN)/layout/final.odb SLACK_SPEF=$$spef SLACK_SDC=constraints/func.sdc \
+	  SLACK_LIBS="$$libs" SLACK_ODB=$(SLACK_RUN)/layout/final.odb SLACK_SPEF=$$spef SLACK_SDC=constraints/$(SLACK_MODE).sdc \
 	    SLACK_CORNER=$$corner SLACK_DELAY=$${case#*:} SLACK_PINS="$(SLACK_PINS)" \
 	    $(FINISH_TIMER) -exit -no_init -threads 2 flow/path_slack.tcl > $(SLACK_DIR)/path_$$corner.log 2>&1 \
 	    || { tail -20 $(SLACK_DIR)/path_$$corner.log; exit 1; }; \
