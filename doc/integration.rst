@@ -133,7 +133,8 @@ falls between a load and the shift that reads its status. ``restart_count`` stil
 should compare it with the value of the previous read. With ``hit_clk`` stopped the receiver keeps measuring,
 so after the first read the status shows ``link_error`` 0 and ``link_running`` 0. ``link_running`` at 0 after
 start-up means that the link is down, whatever ``link_error`` shows. Every outcome is listed in the Watton-SF interface (Register ring, Status reads). ``dropped_count`` counts the triggers dropped for a full
-derandomizer or a traffic hold. ``measured_read_phase`` should be the same after every reset of a given board.
+derandomizer or a traffic hold. ``measured_read_phase`` depends on the ``clk`` cycle in which the release of ``rst_n`` is taken, so it can differ
+from one reset to the next, and the latency with it.
 
 Port timing
 -----------
@@ -174,11 +175,11 @@ although they carry no data there.
 Sign-off figures
 ----------------
 
-The figures of release 1.4 are those of the whole sign-off run eco-4 of the ECO layout in the main checkout at
-commit cb22db2, and of the own checks made on the same layout. Release 1.3 (run signoff-8, the layout of commit
+The figures of release 1.6 are those of the whole sign-off run eco-5 of the ECO layout in the main checkout at
+commit 70caf9b, and of the own checks made on the same layout. Release 1.3 (run signoff-8, the layout of commit
 234889a) stands beside them. The slack of each interface is the worst over the three corners, with the corner
-named, as ``make interface-slack`` reads it from a run's layout and parasitics. The release run release-1.4 built
-both layouts from a clean checkout (run record release-1.4).
+named, as ``make interface-slack`` reads it from a run's layout and parasitics. The release run release-1.6 built
+both layouts from a clean checkout (run record release-1.6).
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +188,7 @@ both layouts from a clean checkout (run record release-1.4).
    * - Item
      - Limit
      - Release 1.3, signoff-8
-     - Release 1.4, eco-4
+     - Release 1.6, eco-5
    * - hit link inputs
      - 0
      - setup +0.191 ns (slow), hold +0.291 ns (fast)
@@ -203,7 +204,7 @@ both layouts from a clean checkout (run record release-1.4).
    * - ring inputs
      - 0
      - setup +45.522 ns (slow), hold +0.723 ns (fast)
-     - setup +45.522 ns (slow), hold +0.722 ns (fast)
+     - setup +45.523 ns (slow), hold +0.722 ns (fast)
    * - ring output
      - 0
      - setup +41.356 ns (slow), hold +2.785 ns (fast)
@@ -228,10 +229,18 @@ both layouts from a clean checkout (run record release-1.4).
      - 0
      - setup +0.635 ns (slow)
      - setup +0.635 ns (slow)
-   * - new path from ``transfer_now_q`` to the flag
+   * - path of release 1.4, from ``transfer_now_q`` to ``link_error_q``
      - 0
      -
      - setup +5.891 ns (slow), hold +0.541 ns (fast)
+   * - paths of release 1.6, through the new mux to ``entry_valid_q``
+     - 0
+     -
+     - setup +2.003 ns (slow), hold +0.489 ns (fast)
+   * - ring write through its nand2 (``make path-slack``)
+     - 0
+     -
+     - setup +2.965 ns (slow), hold +0.380 ns (fast)
    * - ``clk`` insertion delay from the pad, slow corner
      - 3.5 ns
      - 2.803 ns (``make clock-check``)
@@ -267,13 +276,13 @@ both layouts from a clean checkout (run record release-1.4).
    * - hand-off views
      - all
      - 12 of 12 pass their check (``make views-check``)
-     - 13 of 13, with the scan chain order
+     - 15 of 15, with the scan chain order, the STIL file and its coverage report
    * - DRC and LVS, with seal ring and fill
      - clean
      - DRC 3 of 3, LVS 23 of 23; the kit's extra DRC rules, see Known limits and open items
      - the same
 
-The skew over the port registers of each clock, from the clocks item of eco-4, which gives those of signoff-8
+The skew over the port registers of each clock, from the clocks item of eco-5, which gives those of signoff-8
 within 0.01 ps, is the spread of the clock arrival over the registers that a port's budget reaches. The bist mode
 gives the func mode's figures. No register is over its limit.
 
@@ -317,8 +326,10 @@ gives the func mode's figures. No register is over its limit.
      - 0.207 ns
      - 1.5 ns
 
-The change adds one path, from the snapshot strobe through 721 um of new wire to the flag, and touches no
-other path's cells. Every other figure of release 1.4 is that of release 1.3 or within 1 ps of it. Against
+The change of release 1.4 adds one path, from the snapshot strobe through 721 um of new wire to the flag. That of
+release 1.6 adds the mux ahead of the entry flag, and moves the ring write's nand2 from the free term to an
+inverter of ``bist_select_q``, a register that every mode holds constant by case analysis. Neither touches
+another path's cells. Every other figure of release 1.6 is that of release 1.3 or within 1 ps of it. Against
 release 1.2 the release 1.3 layout is a little worse in the setup of the hit link inputs (70 ps) and in the
 ``hit_clk`` port skew (33 ps), for the causes in run record signoff-8.
 
@@ -370,7 +381,7 @@ by the BIST.
 Applying a pattern
 ~~~~~~~~~~~~~~~~~~
 
-The stuck-at patterns of release 1.5 (``watton_sf.stil``) are applied with ``test_mode`` at 1 throughout. Each
+The stuck-at patterns (``watton_sf.stil``) are applied with ``test_mode`` at 1 throughout. Each
 pattern is a scan load, one capture and an unload, and the unload of one pattern is shifted out while the next
 pattern is shifted in. Shift runs at 20 MHz, one 50 ns vector per bit, 375 vectors a load. In a shift vector the
 scan outputs are strobed at 15 ns, ``clk`` rises at 20 ns and falls at 45 ns, and the inputs change at 25 ns.
@@ -427,7 +438,7 @@ chain before it, and unloads it with no capture between.
 Fault model
 ~~~~~~~~~~~
 
-The faults are stuck-at-0 and stuck-at-1 on every pin of every standard cell of the release 1.4 final netlist,
+The faults are stuck-at-0 and stuck-at-1 on every pin of every standard cell of the final netlist of the ECO,
 on the core pins of the signal pads (``p2c`` of the inputs and ``c2p`` of the outputs) and on the signal pins of
 the SRAM macros. Fill and filler cells, antenna diodes, corner and supply pads have no faults. Faults are
 collapsed by equivalence along nets with a single load and through buffers, inverters and simple AND, NAND, OR
@@ -462,9 +473,9 @@ collapsed faults.
 Stuck-at patterns
 ~~~~~~~~~~~~~~~~~
 
-The pattern file ``watton_sf.stil`` and its report ``watton_sf_coverage.txt`` are hand-off views of release 1.5
-(``make eco-views``), written by ``make atpg`` from the release 1.4 final netlist and its scan chain order. The
-figures below are those of run atpg-1, which the release run release-1.5 repeated from a clean checkout.
+The pattern file ``watton_sf.stil`` and its report ``watton_sf_coverage.txt`` are hand-off views of the ECO layout
+(``make eco-views``), written by ``make atpg`` from its final netlist and scan chain order. The figures below are
+those of the release 1.6 netlist in run eco-5, which the release run release-1.6 repeated from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -472,15 +483,15 @@ figures below are those of run atpg-1, which the release run release-1.5 repeate
    * - Item
      - Value
    * - Patterns
-     - the chain test, 5,495 capture patterns and 12 reset patterns
+     - the chain test, 5,545 capture patterns and 12 reset patterns
    * - Test time at 20 MHz shift
-     - 2,082,399 vectors of 50 ns, 104.1 ms
+     - 2,101,299 vectors of 50 ns, 105.1 ms
    * - Faults
-     - 371,946 on pins, 270,701 after collapsing
+     - 371,946 on pins, 270,699 after collapsing
    * - Test coverage
-     - 96.60% (95.80% over the uncollapsed faults)
+     - 96.59% (95.79% over the uncollapsed faults)
    * - Fault coverage
-     - 89.31% (90.19% uncollapsed)
+     - 89.31% (90.18% uncollapsed)
 
 .. list-table::
    :header-rows: 1
@@ -488,19 +499,19 @@ figures below are those of run atpg-1, which the release run release-1.5 repeate
    * - Class
      - Collapsed faults
    * - DT
-     - 178,178
+     - 178,171
    * - DI
      - 63,585
    * - TI
-     - 587
+     - 589
    * - UU
-     - 19,204
+     - 19,194
    * - AU
      - 7,240
    * - RE
      - 636
    * - AB
-     - 1,271
+     - 1,284
    * - ND
      - 0
 
@@ -515,9 +526,9 @@ figures below are those of run atpg-1, which the release run release-1.5 repeate
      - 99.78%
    * - stub selector
      - 49,945
-     - 97.58%
+     - 97.55%
    * - latency ring
-     - 37,792
+     - 37,798
      - 93.33%
    * - hit-map builder
      - 27,921
@@ -529,7 +540,7 @@ figures below are those of run atpg-1, which the release run release-1.5 repeate
      - 11,891
      - 82.61%
    * - spares
-     - 5,732
+     - 5,724
      - all unused
    * - register ring
      - 4,999
@@ -557,7 +568,7 @@ untested are these:
 - The clock-gate enables, about 2,300 faults: ``test_mode`` drives the test enable of every clock gate, so the
   gates stay open in capture and their enable logic is never observed.
 - The functional ``stub_data`` path, 130 faults: in test mode the output multiplexers pass the chains.
-- The bend multiplexers of the stub selector, 1,164 of the 1,271 aborted faults: their select is the OR of the
+- The bend multiplexers of the stub selector, whose unit holds 1,177 of the 1,284 aborted faults: their select is the OR of the
   positions of 254 rank fields, which the search must all set.
 
 A later all-layer revision would recover most of this with a clock-gate test enable driven by ``scan_en``
@@ -567,13 +578,13 @@ stub line ahead of each output multiplexer.
 The patterns assume that the SRAMs hold anything, so every bit that a macro output reaches is X in the unload and
 is not compared. The 12 reset patterns compare only the unload.
 
-``make pattern-check`` reads the STIL file and simulates the final netlist with the kit's cell models. In the
-release run release-1.5 it shifted the chain test and all 5,507 patterns through the pads (2,082,399 vectors),
-loaded and checked every pattern directly as well, with 35,810,550 bits compared and no mismatch each time, and
-made each of 200 faults that the patterns detect, drawn over every unit and including clock-gate test enables,
-falling-edge flops, reset pins and the ECO's spares, fail a pattern. ``make redundancy-proof`` proved all 657
-faults classed redundant with a SAT check of their cones, of its own. The simulation with typical-corner delays
-passed on every pattern (run record atpg-1).
+``make pattern-check`` reads the STIL file and simulates the final netlist with the kit's cell models. In run
+eco-5 it shifted the chain test and all 5,557 patterns through the pads (2,101,299 vectors), loaded and checked
+every pattern directly as well, with 36,135,600 bits compared and no mismatch each time, and made each of 200
+faults that the patterns detect, drawn over every unit and including clock-gate test enables, falling-edge
+flops, reset pins and the ECO's spares, fail a pattern. ``make redundancy-proof`` proved all 657 faults classed
+redundant with a SAT check of their cones, of its own. The simulation with typical-corner delays passed on every
+pattern of the release 1.4 netlist (run record atpg-1) and was not repeated on that of release 1.6.
 
 Spare cells
 -----------
@@ -662,6 +673,56 @@ Metal5, whose wiring changed, and kept from release 1.3 on the other layers. An 
 
 Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are the same as in release 1.3.
 
+Metal-only change of release 1.6
+--------------------------------
+
+Release 1.6 is the routed layout of release 1.4 with one more change of function in the metal and via layers: a
+crossing is written into the latency ring only if ``traffic_hold`` was 0 and no BIST run was in progress in the
+crossing's own S2 slot (Watton-SF specification, Trigger path). The entry flag ``entry_valid_q`` takes that term
+with the crossing, and the ring write keeps only the BIST select, so that no macro sees a functional access while
+a run owns it. The trigger path's free term ``!traffic_hold & !bist_select`` is already one nor2 beside the
+ring, and an inverter of ``bist_select_q`` already exists, so one spare serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place
+     - Wiring
+   * - ``spare_b02x06_mux2``, base grid
+     - (841.4, 1634.8) um, 79.5 um from ``entry_valid_q``
+     - S from the free term, A1 from the entry load term, A0 left on its tie net, X to the new net
+       ``eco_entry_valid_next`` at B1 of the flag's a21o
+   * - the ring write's nand2
+     - unchanged
+     - A moved from the free term to the existing ``!bist_select_q``
+
+Five nets were routed again: the free term, ``!bist_select_q``, the load term, the new net and the mux's tie net.
+The stage runs on the routed database of the release 1.4 change, which it leaves as it was, so the two changes
+together reroute 12 nets of release 1.3 and use three spares, and 789 spare gates and flops stay free. No cell
+was added, removed, resized or moved, and the scan chains and the clock tree are those of release 1.3.
+
+Metal fill was drawn again on Metal2 to Metal5 and kept on the other layers. An XOR of the final GDS with that
+of release 1.4 (``make mask-diff``, run record eco-5) lists the masks that this revision orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Changed
+   * - Via1, Via2, Via3, Via4
+     - 19/0, 29/0, 49/0, 66/0
+     - 11 to 18 vias each
+   * - Metal2, Metal3
+     - 10/0 and 10/22, 30/0 and 30/22
+     - the new wires and a few fill shapes
+   * - Metal4, Metal5
+     - 50/0 and 50/22, 67/0 and 67/22
+     - the new wires, and fill moved in the density blocks that they cross
+
+Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are the same as in releases 1.3 and 1.4.
+
 Memory BIST
 -----------
 
@@ -689,8 +750,9 @@ The BIST runs March C- on all six macros at once. It is started and read through
      - [24]
      - a run is in progress
 
-1. Load the configuration with ``traffic_hold`` and ``bist_start`` at 1. ``bist_start`` must have been 0 since
-   the previous run or since ``rst_n``.
+1. Load the configuration with ``traffic_hold`` and ``bist_start`` at 1. ``bist_start`` must have been 0 in a
+   ``clk`` cycle after the release of ``rst_n`` or after the start of the previous run, so a 1 loaded while
+   ``rst_n`` is low starts no run.
 2. The run starts at the first crossing boundary at which no event is queued or being sent, so under traffic it
    waits for the derandomizer to drain. It takes about 5,200 ``clk`` cycles (43 us).
 3. Read the status (Status reads) until ``bist_busy`` is 0. Check that every ``bist_done`` bit is 1 and read
@@ -754,11 +816,11 @@ back.
 Known limits and open items
 ---------------------------
 
-The run eco-4 on the release 1.4 layout, like signoff-8 on release 1.3 before it, ends with SIGNOFF PASS, but
-the following stand open or were not checked.
+The run eco-5 on the release 1.6 layout, like eco-4 on release 1.4 and signoff-8 on release 1.3 before it, ends
+with SIGNOFF PASS, but the following stand open or were not checked.
 
-* Partial-load power misses the specification's ratio: 54.2% of full load against 50% in release 1.3 (15.09 mW
-  full load, run signoff-8), 54.5% in release 1.2, 55.1% in release 1.1 and 56.6% in release 1.0. Every
+* Partial-load power misses the specification's ratio: 54.2% of full load against 50% in releases 1.6 and 1.4
+  (run records eco-5 and eco-4) as in release 1.3 (15.09 mW full load, run signoff-8), 54.5% in release 1.2, 55.1% in release 1.1 and 56.6% in release 1.0. Every
   workload pays a floor of about 2.1 mW in the clock tree above the gates, the stub output stage and the
   free-running control, and above that floor partial load takes 47% of full load's power for 30% of its hits,
   since the link receiver's inputs switch with the data and the latency ring writes at every non-empty crossing
@@ -768,12 +830,12 @@ the following stand open or were not checked.
   built for the new placement takes 0.094 mW more at full load, and the repair buffers 0.168 mW less. The spares'
   leakage is 0.17 uW (run record signoff-8).
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the final
-  GDS (``make drc-extra``, ``make eco-drc-extra``). They passed on the final GDS of release 1.4 in 4 h 21 min (run
-  record drc-extra-5) and on the released GDS of release 1.3 in 4 h 9 min (drc-extra-4), and earlier on the GDS
+  GDS (``make drc-extra``, ``make eco-drc-extra``). They were not run on the final GDS of release 1.6. They passed
+  on the final GDS of release 1.4 in 4 h 21 min (run record drc-extra-5) and on the released GDS of release 1.3 in 4 h 9 min (drc-extra-4), and earlier on the GDS
   of release 1.0 (drc-extra-1) and of an earlier ECO layout of release 1.2 (drc-extra-2). The 926 markers where a
   bond pad meets its pad cell are noted and not counted.
-* The spare cells cover small changes only (Spare cells). Release 1.4 used two of them and was signed off in
-  full (run record eco-4). The earlier metal-only trial (run record metal-1) was checked for the frozen layers,
+* The spare cells cover small changes only (Spare cells). Releases 1.4 and 1.6 used three of them and were each
+  signed off in full (run records eco-4 and eco-5). The earlier metal-only trial (run record metal-1) was checked for the frozen layers,
   logic, routing and goals only.
 * From release 1.4 every load of the register ring reads and clears ``link_error``, and an error can be lost from
   the flag in the cases that the Watton-SF interface lists (Register ring, Status reads). ``restart_count`` still
@@ -789,9 +851,12 @@ the following stand open or were not checked.
 * The equivalence proofs hold with ``scan_en`` and ``test_mode`` at 0 only. The crossing check takes ``scan_en``
   as 0 and covers structure only, and the crossings that ``rst_n`` makes outside its synchronizers are listed
   with a reason rather than proved.
-* No test patterns and no fault coverage exist for the scan chains. Scan is checked by shifting a pattern through
-  every chain in simulation of the final netlist. The chain order is a hand-off view from release 1.4
-  (``watton_sf_scan_order.txt``).
+* The stuck-at patterns cover stuck-at faults only. No transition or other delay fault has patterns, and the
+  patterns were simulated with delays at the typical corner only, on the release 1.4 netlist (Stuck-at patterns).
+* The bench's reference model decides whether a crossing was written from ``traffic_hold`` alone. A crossing
+  taken while a BIST run is in progress with ``traffic_hold`` already released is not written, and a trigger on
+  it 512 crossings later, after the run, gives an empty event. The model would expect its record, and no bench
+  run makes that case (run record eco-5).
 * The antenna check skips the inputs of the bond pads and of the output pad cells, whose LEF gives no gate area.
   The kit's own antenna deck, which traces the nets in the GDS, found no marker on the release 1.0 GDS (run record
   drc-extra-1), and was not run on the GDS of later releases.

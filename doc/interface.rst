@@ -256,10 +256,12 @@ Crossing IDs
 ------------
 
 The crossing ID is 12 bits. It counts crossing slots from the release of ``rst_n``, and a resync command sets the
-ID of the crossing that carries it to 0. The next crossing has ID 1, and so on, modulo 4096. A trigger accept in
+ID of the crossing that carries it to 0. The first slot after the release has ID 0, and its stub word is sampled
+on the third rising ``out_clk`` edge after the release. The next crossing has ID 1, and so on, modulo 4096. A trigger accept in
 crossing ``k`` reads out crossing ``k - 512`` (512 slots earlier), whatever resyncs came between. Resyncs must be
 at least 512 crossings apart. In the first 512 crossings after ``rst_n`` the triggered crossing lies before the
-reset, and its event is an empty one with ID (ID of crossing ``k``) minus 512, modulo 4096.
+reset, and its event is an empty one with ID ``k`` minus 512, modulo 4096, where ``k`` counts the crossing slots
+from the release of ``rst_n``. A resync in those crossings does not change it.
 
 Register ring
 -------------
@@ -294,18 +296,24 @@ its stages.
      - ``traffic_hold``
      - config
      - 0
-     - 1 holds the trigger path off: no ring writes or reads, no derandomizer writes, every trigger dropped and
-       counted. Stubs and the readout of events already queued go on
+     - 1 holds the trigger path off for every crossing taken under it: the crossing is not written into the
+       ring, and its trigger is dropped and counted. Crossings and triggers taken before the hold are completed,
+       so their ring and derandomizer writes can fall in the first two crossing slots of the hold. Stubs and the
+       readout of events already queued go on
    * - [75:74]
      - ``read_phase_override``
      - config
      - 0
-     - read phase used when ``read_phase_override_enable`` is 1 (0, 1 or 2; 3 acts as 2)
+     - read phase used when ``read_phase_override_enable`` is 1 (0, 1 or 2; 3 acts as 2). A change while the
+       link receiver runs applies from the next crossing boundary and can give one link error and restart.
+       Apart from that, every word is read once and in order
    * - [73:73]
      - ``read_phase_override_enable``
      - config
      - 0
-     - 1 uses ``read_phase_override`` instead of the measured read phase
+     - 1 uses ``read_phase_override`` instead of the measured read phase. A change while the link receiver
+       runs applies from the next crossing boundary and can give one link error and restart. Apart from that,
+       every word is read once and in order
    * - [72:41]
      - ``region_offset[7:0]``
      - config
@@ -460,7 +468,9 @@ The link receiver checks the FIFO level at every read. On a difference (``hit_cl
 it sets ``link_error``, increments ``restart_count``, stops reading, measures again over eight crossings with
 ``hit_clk`` running, and starts again with the newest word. Crossings in that gap are empty and their commands are
 lost. The latency after a restart follows the same table and is identical to the one before if the ``hit_clk``
-phase is unchanged.
+phase is unchanged. A measurement counts only crossings in which a word arrives, after ``rst_n`` as after an
+error. If ``hit_clk`` stops, restarts or moves during it, it can see two neighbouring phases and then reads one
+phase later, as for a write close to a ``clk`` edge (at most 18 T).
 
 Requests that meet
 ------------------
@@ -479,7 +489,8 @@ Requests that meet
      - The ring is not read. An empty event with the crossing ID is queued
    * - Triggers in consecutive crossings
      - Each is accepted while the derandomizer has room, and events leave in trigger order
-   * - Trigger with the derandomizer full (64 events queued that have not started)
+   * - Trigger with the derandomizer full (64 events queued that the readout has not yet read; it reads an
+       event in the crossing slot before the event's first bits leave)
      - Dropped, ``dropped_count`` incremented, and the next accepted event has its dropped flag set
    * - Resync and trigger in one crossing
      - Cannot be coded in one crossing. Command 11 is ignored, so neither happens
@@ -495,8 +506,8 @@ Requests that meet
      - The edge with ``ring_load`` high stops the shift for that edge. The chain is not shifted and the load
        takes place
    * - Trigger during ``traffic_hold``
-     - Dropped and counted. Crossings during the hold are not written, so triggers that refer to them after the
-       hold give empty events
+     - Dropped and counted. Crossings taken during the hold are not written, so triggers that refer to them
+       after the hold give empty events. Crossings taken before it are written, and read back as usual
    * - ``ring_load`` during ``rst_n`` low
      - The core takes the configuration at once, and keeps it when ``rst_n`` rises
 
@@ -505,9 +516,11 @@ Memory BIST
 
 A BIST run tests all six macros in parallel with March C- and takes about 5,200 ``clk`` cycles, set by the 512-word banks.
 It starts at the first crossing boundary at which ``bist_start`` is 1, ``traffic_hold`` is 1, no event is queued
-or being sent, and ``bist_start`` has been 0 since the previous run or since ``rst_n``. ``bist_busy`` is 1 for
-the run, ``bist_done`` and ``bist_fail`` are cleared at its start, and each ``bist_done`` bit is set when its
-macro has finished. At the end the occupancy map and the derandomizer pointers are cleared, so every crossing
+or being sent, and ``bist_start`` has been 0 in a ``clk`` cycle after the release of ``rst_n`` or after the start
+of the previous run, so a 1 loaded while ``rst_n`` is low starts no run. ``bist_busy`` is 1 for the run,
+``bist_done`` and ``bist_fail`` are cleared at its start, and each ``bist_done`` bit is set when its macro has
+finished. All six bits are set in the last March element, so a read earlier in the run shows none. While a run
+is in progress the trigger path is held as by ``traffic_hold``, whatever ``traffic_hold`` is. At the end the occupancy map and the derandomizer pointers are cleared, so every crossing
 before the end reads out as empty.
 
 Test mode
@@ -534,17 +547,25 @@ reads). A module whose hit link slips now and then can then see each new error a
 saturated, clear the flag without a core reset, and tell from event bit 139 which events came after an error.
 Only the metal and via masks change.
 
+Release 1.6 is a metal-only change of release 1.4: whether a crossing is written into the latency ring follows
+the ``traffic_hold`` of the crossing's own slot, as its other settings do (Register ring, and Requests that meet,
+Trigger during ``traffic_hold``). Up to release 1.4 it followed the ``traffic_hold`` of the write, two slots
+later, so a hold lost the two crossings taken just before it and wrote the two taken just before its release.
+Release 1.5 added test patterns and changed nothing in the chip. Only the metal and via masks change.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 30 14 14 14 14 14
 
    * - Item
      - Release 1.1
      - Release 1.2
      - Release 1.3
      - Release 1.4
+     - Release 1.6
    * - Empty stub ``{position, bend}``
      - 12'hFF0
+     - 12'hFFF
      - 12'hFFF
      - 12'hFFF
      - 12'hFFF
@@ -553,8 +574,10 @@ Only the metal and via masks change.
      - 36'hFFFFFFFFF
      - 36'hFFFFFFFFF
      - 36'hFFFFFFFFF
+     - 36'hFFFFFFFFF
    * - ``stub_data`` while ``rst_n`` is low
      - 18'h30FF0
+     - 18'h3FFFF
      - 18'h3FFFF
      - 18'h3FFFF
      - 18'h3FFFF
@@ -563,18 +586,22 @@ Only the metal and via masks change.
      - none
      - none
      - none
+     - none
    * - ``link_error`` cleared by
      - ``rst_n``
      - ``rst_n``
      - ``rst_n``
+     - ``rst_n`` and each status read
      - ``rst_n`` and each status read
    * - Event bit 139 set
      - from a link error until ``rst_n``
      - from a link error until ``rst_n``
      - from a link error until ``rst_n``
      - from a link error until the next status read
+     - from a link error until the next status read
    * - Each empty stub in bits [115:80] of an event
      - 12'hFF0
+     - 12'hFFF
      - 12'hFFF
      - 12'hFFF
      - 12'hFFF
@@ -583,6 +610,13 @@ Only the metal and via masks change.
      - cells added to the routed layout of release 1.1, all layers
      - all layers, with 99 clusters of spare cells
      - metal and via layers of release 1.3 changed, two spare cells used
+     - metal and via layers of release 1.4 changed, one more spare cell used
+   * - Ring write of a crossing decided by
+     - ``traffic_hold`` at the write
+     - ``traffic_hold`` at the write
+     - ``traffic_hold`` at the write
+     - ``traffic_hold`` at the write
+     - ``traffic_hold`` and BIST in the crossing's own slot
 
-Pins, timing, the resets, BIST and test mode are the same in all four releases. The register ring differs only in
-the clearing of ``link_error``.
+Pins, timing, the resets, BIST and test mode are the same in all five releases. The register ring differs only in
+the clearing of ``link_error``, and the trigger path only in the ring write of the last row.

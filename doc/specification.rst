@@ -163,7 +163,8 @@ first 17 words after the write side leaves reset are written with the valid flag
 a word. The write pointer is a 4-bit Gray count over the 8 entries.
 
 Read side (``clk``). The write pointer crosses through two-flop synchronizers. After ``rst_n`` the read side
-measures for eight crossings the phase in which the synchronized pointer changes. The read is decided at phase
+measures, over eight crossings in which the pointer moves, the phase in which the synchronized pointer changes.
+A stop of ``hit_clk`` during a measurement does not end it, and the phases seen before the stop are kept. The read is decided at phase
 r, one phase after the latest phase in which a change was seen, so that the pointer has been stable for at least
 one clock whichever way the synchronizer resolved. At phase r it checks that exactly one word is unread, commits
 the newest entry, and S1 loads that entry at the following phase 0. A word with the valid flag at 0 enters S1 as
@@ -248,8 +249,11 @@ Trigger path
 
 The ring slot pointer is 9 bits and advances once per crossing, from the release of ``rst_n``. It is never moved
 by resync. The crossing at S2 in slot n has ring slot n modulo 512. Its record is written into that slot at phase 2
-two slots later (after S7), and only when the crossing has at least one centroid. The occupancy map keeps one bit
-per slot: set by the write, cleared when an empty crossing passes the same point.
+two slots later (after S7), and only when the crossing has at least one centroid and the trigger path was free in
+slot n, with ``traffic_hold`` at 0 and no BIST run. The record stage takes that term with the crossing at S2, as it
+takes the crossing's configuration, so a change of ``traffic_hold`` acts on the crossings from its own slot on. A
+write that falls in a BIST run is dropped, because the run owns the macros. The occupancy map keeps one bit per
+slot: set by the write, cleared when a crossing passes the same point without one.
 
 A trigger accept decoded at S2 in slot n refers to the crossing 512 slots earlier, whose record is in the same
 ring slot. The slot is read at phase 1 of slot n + 1 (before the write of slot n + 2), and the read data is

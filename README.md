@@ -15,58 +15,52 @@ routed layout is in `doc/layout.png` (`make picture`).*
 
 ## Status
 
-Release 1.5 adds the manufacturing test of the release 1.4 chip: stuck-at patterns from the project's own
-pattern generator, in a STIL file with its coverage report among the hand-off views. The layout does not change,
-and the DEF, netlist and GDS of release 1.5 are those of release 1.4. The patterns reach 96.60% stuck-at test
-coverage (89.31% fault coverage) in 5,507 patterns after the chain test, 104.1 ms at 20 MHz shift (run record
-atpg-1). What is left is mostly the SRAM shadow, the clock-gate enables that the test enable holds open, and
-the bend multiplexers of the stub selector (integration notes, Stuck-at patterns). The patterns are checked on
-the final netlist with the kit's cell models, outside the generator, and every fault classed redundant is proved
-so by a SAT check of its own.
+Release 1.6 is a metal-only change of release 1.4: a crossing is written into the latency ring only if
+`traffic_hold` was 0 and no BIST run was in progress in the crossing's own S2 slot, in which it takes the rest of
+its configuration (Watton-SF interface, Register ring; Watton-SF specification, Trigger path). A hold therefore
+acts on the crossings from its own slot on, and a trigger after it reads back every crossing taken before it.
+One spare mux of release 1.3 gates the entry flag's load with the trigger path's free term, and the ring write's
+nand2 takes an inverter of the BIST select that was already in the netlist. No cell was added, removed, resized
+or moved, five nets were routed again on the routed database of release 1.4, and the masks that change from
+release 1.4 are Via1 to Via4 and Metal2 to Metal5 (integration notes, Metal-only change of release 1.6). The
+bench's new `hold_switch` run switches `traffic_hold` on and off under non-empty traffic with a trigger in every
+crossing around each switch and again 512 crossings later. It passes on the release 1.6 RTL and fails on the
+release 1.4 RTL, which loses the two crossings before the hold and writes the two before its release.
 
-Release 1.5 is commit 2e7cd70 (tag `v1.5`). `make signoff` ran once from a clean checkout of it (run record
-release-1.5, 76 min): it built release 1.3 with **SIGNOFF PASS** (29 passed) and the release 1.4 ECO with
-**SIGNOFF PASS** for `watton_sf-eco` (30 passed, frozen 10 of 10), with the same final DEF, netlist and GDS as
-release 1.4 (GDS a1954e1c), then generated the same patterns as atpg-1, shifted every one of them through the
-pads of the final netlist with no mismatch, detected each of 200 injected faults and proved all 657 faults
-classed redundant. Partial-load power stays pending, as below.
+The RTL and bench changes of releases 1.4 and 1.6 are the patches in `eco/`, and `rtl/` and `tb/` stay those of
+release 1.3, so that `make` still builds its layout. The ECO is a scripted stage in two steps on that routed
+database, the change of release 1.4 and then that of release 1.6 (`make eco`). The first step writes the same
+database as release 1.4 did.
 
-Release 1.4 is a metal-only change of release 1.3: a status read of the register ring now clears `link_error`,
-so that a module whose hit link slips now and then sees each new error, also after `restart_count` has
-saturated, and can clear the flag without a core reset (Watton-SF interface, Register ring, Status reads). Two
-spare cells of release 1.3 make the new next state of the flag by wiring alone, an inverter beside the register
-ring and a mux beside the flag. No cell was added, removed, resized or moved, seven nets were routed again, and
-the masks that change are Via1 to Via4 and Metal2 to Metal5 (integration notes, Metal-only change of release
-1.4). The RTL and bench changes are the patches in `eco/`, and `rtl/` and `tb/` stay those of release 1.3, so
-that `make` still builds its layout. The ECO is a scripted stage on that routed database (`make eco`).
+Release 1.6 is tagged `v1.6`. The whole run eco-5 of the ECO configuration `signoff/watton_sf_eco.toml` gave
+**SIGNOFF PASS** for `watton_sf-eco` with 31 checks passed, its frozen check 10 of 10 against the release 1.3
+layout and its goals 8 of 8 (12 nets rerouted against release 1.3, the two changes' own). The ECO's own checks
+pass except for the partial-load ratio, below. The stuck-at patterns of the release 1.6 netlist reach 96.59%
+test coverage (89.31% fault coverage) in 5,557 patterns after the chain test, 105.1 ms at 20 MHz shift. Every
+pattern was shifted through the pads of the final netlist with the kit's cell models with no mismatch, each of
+200 injected faults was detected, and all 657 faults classed redundant were proved so by a SAT check of its own.
 
-Release 1.4 is commit cb22db2 (tag `v1.4`). The whole run eco-4 of the ECO configuration
-`signoff/watton_sf_eco.toml` gave **SIGNOFF PASS** with 30 checks passed, its frozen check 10 of 10 against the
-release 1.3 layout (base layers, ports, pins, pin order, outline, clock tree, and the top metals and their vias)
-and its goals 8 of 8. `make signoff` ran once from a clean checkout of cb22db2 (run record release-1.4, 85 min):
-it built release 1.3 again, byte for byte, with **SIGNOFF PASS** (29 passed, record 17 of 17), and then the
-ECO, with **SIGNOFF PASS** for `watton_sf-eco` (30 passed, record 17 of 17), and the same final DEF, netlist and
-GDS as the main checkout's (GDS sha256 a1954e1c). The bench's `status_clear` run passes on the patched RTL and
-fails on the release 1.3 RTL, and `signoff lock` passes.
-
-Release 1.3 (commit bcfa05f, tag `v1.3`) is a new layout of all layers with release 1.2's function and 99
-clusters of spare cells (Watton-SF specification, Spare cells), signed off in signoff-8 and release-1.3. One
-target that the command does not measure misses in both releases and stands in `signoff/pending`: partial-load
-power is 54.2% of full load against 50%. The design is therefore not signed off against every target.
-The kit's extra DRC rules, left out of the whole runs as at a release, passed on the released GDS of release 1.3
-(857acc21) in 4 h 9 min and on the final GDS of release 1.4 (a1954e1c) in 4 h 21 min (run records drc-extra-4
-and drc-extra-5).
+Release 1.5 (commit 2e7cd70, tag `v1.5`) added the stuck-at pattern generator and the STIL file with its coverage
+report among the hand-off views, with the layout of release 1.4. Release 1.4 (commit cb22db2, tag `v1.4`) is a
+metal-only change of release 1.3 in which a status read clears `link_error` (Watton-SF interface, Register ring,
+Status reads), made by two spare cells. Release 1.3 (commit bcfa05f, tag `v1.3`) is a new layout of all layers
+with release 1.2's function and 99 clusters of spare cells (Watton-SF specification, Spare cells), signed off in
+signoff-8 and release-1.3. One target that the command does not measure misses in every release and stands in
+`signoff/pending`: partial-load power is 54.2% of full load against 50%. The design is therefore not signed off
+against every target. The kit's extra DRC rules, left out of the whole runs as at a release, passed on the GDS
+of release 1.3 (857acc21) and on the final GDS of release 1.4 (a1954e1c) in run records drc-extra-4 and
+drc-extra-5, and were not run on the GDS of release 1.6.
 
 Release 1.2 (commit c9cb4d8, tag `v1.2`) is a functional ECO on the routed database of release 1.1, release 1.1
 (commit bb9d502, tag `v1.1`) a power recovery of release 1.0, and release 1.0 is commit 2d27881 (tag `v1.0`).
 Each stays buildable from its commit (Earlier releases, below). The figures of release 1.2 beside those of 1.3
 are in run record signoff-8.
 
-| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.4: eco-4 and release-1.4 (v1.4, cb22db2) |
+| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.6: eco-5 (70caf9b) and release-1.6 (v1.6) |
 |---|---|---|---|
 | Setup, every mode, slow corner, 5% OCV | 0 | +0.191 ns (func and bist), +7.124 ns (shift) | +0.191 ns (func and bist), +7.124 ns (shift) |
-| Setup at a register's D pin or a macro input, func, slow corner | 0 | +0.635 ns (signoff-8 layout, `make interface-slack`) | +0.635 ns (eco-4); the new path +5.891 ns |
-| Hold, every mode and corner | 0 | +0.062 ns (func and shift, fast corner) | +0.062 ns; the new path +0.541 ns |
+| Setup at a register's D pin or a macro input, func, slow corner | 0 | +0.635 ns (signoff-8 layout, `make interface-slack`) | +0.635 ns (eco-5); the paths of release 1.4 +5.891 ns and of release 1.6 +2.003 ns |
+| Hold, every mode and corner | 0 | +0.062 ns (func and shift, fast corner) | +0.062 ns; the paths of release 1.4 +0.541 ns and of release 1.6 +0.489 ns |
 | Crossings sustained | one every 3 clocks | 3.000 (bench of 5b884e5) | 3.000 (patched bench) |
 | Hit-to-stub latency | at most 24 clocks, identical every crossing | 14.1 to 16.8 clocks, identical every crossing within a run | the same |
 | `link_error` at status reads | cleared by each read, no error lost in the clock of the read (release 1.4) | sticky until `rst_n` | the bench's `status_clear` run passes, and fails on the release 1.3 RTL |
@@ -74,11 +68,11 @@ are in run record signoff-8.
 | `clk` insertion delay from the pad | at most 3.5 ns | 2.803 ns, slow corner, routed and extracted | 2.803 ns |
 | Idle power | at most 15% of full load | 12.4% (1.87 of 15.09 mW) | 12.4% (1.87 of 15.09 mW) |
 | Partial-load power | at most 50% of full load | **54.2%** (8.17 of 15.09 mW) | **54.2%** (8.17 of 15.09 mW) |
-| Full-load standard-cell power | | 15.088 mW | 15.089 mW |
+| Full-load standard-cell power | | 15.088 mW | 15.092 mW |
 | Idle pad power, every stub line still | below full load | 2.87 mW; the idle run on the routed netlist watched 4,689 `out_clk` edges with no `stub_data` change | 2.87 mW |
-| Spare cells, by type and cluster, ties, open outputs, lock, reach | as planned, reach at most 160 um | 99 clusters, 792 gates and flops, 297 ties; reach 150.9 um | 2 used (`spare_rr1_inv`, `spare_b02x02_mux2`), 790 free, the rest as planned |
-| Metal-only change, frozen against the routed layout of release 1.3 | no cell added, removed, resized or moved | trial metal-1: 0, 0, 0, 0; 23 nets rerouted | 0, 0, 0, 0; 7 nets rerouted, the change's own |
-| Masks that differ from release 1.3 | metal and via layers only | | Via1 to Via4, Metal2 to Metal5 (`make eco-masks`) |
+| Spare cells, by type and cluster, ties, open outputs, lock, reach | as planned, reach at most 160 um | 99 clusters, 792 gates and flops, 297 ties; reach 150.9 um | 3 used (`spare_rr1_inv`, `spare_b02x02_mux2`, `spare_b02x06_mux2`), 789 free, the rest as planned |
+| Metal-only change, frozen against the routed layout of release 1.3 | no cell added, removed, resized or moved | trial metal-1: 0, 0, 0, 0; 23 nets rerouted | 0, 0, 0, 0; 12 nets rerouted, 7 and 5 the two changes' own |
+| Masks that differ from release 1.3 | metal and via layers only | Via1 to Via4, Metal2 to Metal5 (`make eco-masks`), and the same layers against release 1.4 (`make mask-diff`) |
 | No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | hold in every bench run |
 | Static IR drop per core rail | 2% at 1.25 times full load | 0.53% (VSS, 5.05 mV, times 1.25) | 0.53% (VSS, 5.05 mV, times 1.25) |
 | BIST on all six macros, final netlist | all pass | 6 of 6 | 6 of 6 |
@@ -86,20 +80,22 @@ are in run record signoff-8.
 | Four-state reset check, final netlist | no control output unknown | 22 of 22 | 22 of 22 |
 | DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | DRC 3 of 3, LVS 23 of 23, density passed |
 | Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | the same |
-| Size | about 32,000 cells | 38,049 logic cells, and the spares apart | the same |
-| Stuck-at test coverage, release 1.4 netlist (release 1.5) | at least 95% | no patterns | 96.60% (atpg-1 and release-1.5, `make atpg`) |
-| Stuck-at fault coverage (release 1.5) | | | 89.31% (atpg-1 and release-1.5) |
-| Stuck-at patterns (release 1.5) | | | chain test, 5,495 capture and 12 reset patterns, 104.1 ms at 20 MHz (atpg-1 and release-1.5) |
-| Redundant faults proved (release 1.5) | all | | 657 of 657 (atpg-1 and release-1.5, `make redundancy-proof`) |
-| Patterns on the final netlist, kit cell models (release 1.5) | all pass | | all 5,507 through the pads and loaded directly, 0 mismatches; 200 of 200 injected faults detected (release-1.5) |
+| Size | about 32,000 cells | 38,049 logic cells, and the spares apart | the same cells |
+| Ring write of a crossing | follows `traffic_hold` and BIST in the crossing's own slot (release 1.6) | follows `traffic_hold` at the write | the bench's `hold_switch` run passes, and fails on the release 1.4 RTL |
+| Stuck-at test coverage, final netlist | at least 95% | no patterns | 96.59% (eco-5 and release-1.6, `make atpg`) |
+| Stuck-at fault coverage | | | 89.31% (eco-5 and release-1.6) |
+| Stuck-at patterns | | | chain test, 5,545 capture and 12 reset patterns, 105.1 ms at 20 MHz (eco-5 and release-1.6) |
+| Redundant faults proved | all | | 657 of 657 (eco-5 and release-1.6, `make redundancy-proof`) |
+| Patterns on the final netlist, kit cell models | all pass | | all 5,557 through the pads and loaded directly, 0 mismatches; 200 of 200 injected faults detected (eco-5 and release-1.6) |
 
 Figures of release 1.3 come from the whole run signoff-8 and the own checks of the layout of commit 234889a in the
 main checkout, which release-1.3 built again from a clean checkout with the same DEF, netlist and GDS (sha256 of
-the GDS 857acc21). Figures of release 1.4 come from the whole run eco-4 and the ECO's own checks in the main
-checkout at commit cb22db2 (run record eco-4), which release-1.4 built again from a clean checkout with the same
-files. The setup at a D pin or macro input was read
-from each run's layout and parasitics by `make interface-slack`. The IR maps, the power table, the pinout and the
-layout and floorplan pictures in `doc/` are those of the release 1.4 layout.
+the GDS 857acc21). Figures of release 1.6 come from the whole run eco-5 and the ECO's own checks in the main
+checkout at commit 70caf9b (run record eco-5), which release-1.6 built again from a clean checkout with the same
+files. The setup at a D pin or macro input was read from each run's layout and parasitics by
+`make interface-slack`, and that of the changed paths by `make path-slack`. The IR maps, the power table and the
+layout picture in `doc/` are those of the release 1.6 layout. The pinout and the floorplan picture are those of
+release 1.4, whose pins and cell places release 1.6 keeps.
 
 The hand-off items are the GDS and the views of `make views` (the scan chain order among them, and in the views of
 the ECO layout the STIL pattern file and its coverage report), the pinout table `doc/pinout.rst` (`make pinout`),
@@ -116,15 +112,18 @@ the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR ma
   own (run record mutants-2).
 - The drop analysis feeds each core rail at its single pin in the DEF, on the west pads, so its figures are
   pessimistic. The LEF view has a pin on every supply bond pad.
-- The kit's extra DRC rules are not part of the whole run. They passed on the released GDS of release 1.3 and on
-  the final GDS of release 1.4 (drc-extra-4 and drc-extra-5), and earlier on the GDS of release 1.0
+- The kit's extra DRC rules are not part of the whole run, and were not run on the GDS of release 1.6. They passed
+  on the released GDS of release 1.3 and on the final GDS of release 1.4 (drc-extra-4 and drc-extra-5), and earlier on the GDS of release 1.0
   (drc-extra-1) and of an earlier ECO layout of release 1.2 (drc-extra-2).
 - Release 1.4 makes every load of the register ring a read of `link_error`. An error is lost from the flag when the
   master does not look at bit 0 of a status that it shifts out, when a load lasts fewer than four `ring_clk`
   cycles, or when `ring_rst_n` falls between a load and the shift of its status. `restart_count` still counts it
   (Watton-SF interface, Status reads; design review L1 to L5).
+- The bench's reference model decides whether a crossing was written from `traffic_hold` alone, and no bench run
+  takes a crossing while a BIST run is in progress with the hold already released (integration notes, Known
+  limits and open items).
 - The spare cells serve small changes: a change of the size of release 1.2 (81 gates and 64 repair buffers in two
-  places) does not fit in the spares near it. Release 1.4 used two of the 792.
+  places) does not fit in the spares near it. Releases 1.4 and 1.6 used three of the 792.
 
 The pad-limited outline is 2,480 um square: 23 pads of 80 um at minimum pitch on the west, south and east sides
 between 180 um corner cells, with 70 um bond pads and a 70 um seal-ring margin. The supply pads of those three
@@ -136,8 +135,8 @@ sides abut signal pads, and the kit's main DRC rules pass there, so they need no
 The test command is `make ci`, which `.ci/run` calls. It runs the design and bench checks of the sign-off command
 with coverage (since RTL freeze) and mutants, every bench run on the RTL with the specification's clock-gate
 and register enable rules asserted, the idle-line check on a copy of the RTL with the old empty stub code, which
-must fail, the design and bench checks of the release 1.4 patches on a patched copy, and the bench's
-`status_clear` run on the release 1.3 RTL, which must fail, the pattern generator, the pattern check and the
+must fail, the design and bench checks of the ECO's patches on a patched copy, the bench's
+`status_clear` run on the release 1.3 RTL and its `hold_switch` run on the release 1.4 RTL, each of which must fail, the pattern generator, the pattern check and the
 redundancy proof on a small circuit, synthesis with the cell count and the gated-flop share, the flow through detailed placement with the
 spare cells, the placed-design, floorplan and spare checks, the sign-off command's early check of the constraints
 on the placed DEF, the proofs that the synthesized netlist equals the RTL and the placed netlist the synthesized
@@ -166,16 +165,17 @@ must fail there.
 | `make ir-map` | `doc/ir_map_vdd.png` and `doc/ir_map_vss.png` from the sign-off run's drop data |
 | `make interface-slack` | worst setup and hold slack of each interface, mode and corner, from a sign-off run's layout and parasitics (`SLACK_RUN=`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | release 1.3 from the sources with its own checks, whole sign-off run and IR maps, then the release 1.4 ECO with its own checks, the stuck-at patterns of release 1.5 and their checks, whole run and IR maps |
+| `make signoff` | release 1.3 from the sources with its own checks, whole sign-off run and IR maps, then the ECO of releases 1.4 and 1.6 with its own checks, its stuck-at patterns and their checks, whole run and IR maps |
 | `make metal-trial` | a metal-only change of five gates onto spare cells, on a copy of the routed layout, in `build/metal_trial` |
 | `make metal-trial-signoff` | the trial's frozen, logic, routing and goal checks against the routed layout |
 | `make eco-sources` | a copy of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench` | design and bench checks of the sign-off command on the patched copy |
-| `make eco-bench-selftest` | the bench's `status_clear` run on the release 1.3 RTL, which must fail |
-| `make eco` | the release 1.4 ECO on the routed database of release 1.3: spares wired, nets routed again, fill, final DEF, netlist and GDS in `build/eco/final` |
+| `make eco-bench-selftest` | the bench's `status_clear` run on the release 1.3 RTL and its `hold_switch` run on the release 1.4 RTL, each of which must fail |
+| `make eco` | the ECO on the routed database of release 1.3, the change of release 1.4 and then that of release 1.6: spares wired, nets routed again, fill, final DEF, netlist and GDS in `build/eco/final` |
 | `make eco-own-checks` | scan shift, reset check, BIST, clock check, spare check with the used spares, power, views and masks of the ECO layout |
 | `make eco-signoff` | the whole sign-off run of the ECO configuration `signoff/watton_sf_eco.toml` |
-| `make eco-masks` | the layers and datatypes that differ between the release 1.3 and release 1.4 GDS, which must be metal and via layers |
+| `make eco-masks` | the layers and datatypes that differ between the release 1.3 GDS and that of the ECO, which must be metal and via layers |
+| `make mask-diff` | the same between any two GDS files (`MASK_BASE=`, `MASK_NEW=`) |
 | `make scan-order` | the scan chain order of a netlist, one table a chain (a hand-off view) |
 | `make eco-drc-extra` | the kit's extra DRC rules on the ECO's GDS |
 | `make picture` | `doc/layout.png` |
@@ -184,11 +184,11 @@ must fail there.
 | `make power-doc` | `doc/power_table.rst`, the hand-off power table of a routed power run |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, outside the whole run |
 | `make enable-rules` | every bench run on the RTL with the clock-gate and register enable rules of the specification asserted |
-| `make atpg` | stuck-at patterns of the release 1.4 netlist in `build/atpg`: STIL file, fault list and coverage report |
+| `make atpg` | stuck-at patterns of the ECO's final netlist in `build/atpg`: STIL file, fault list and coverage report |
 | `make atpg-selftest` | the pattern generator on a small circuit with one redundant term, which it must prove redundant |
 | `make pattern-check` | the patterns on the final netlist with the kit's cell models: serially through the pads, every pattern loaded directly, and injected faults |
 | `make redundancy-proof` | a SAT proof, of its own, of the faults that the generator classes redundant (`REDUNDANCY_COUNT=0` for all) |
-| `make eco-views` | the views of the ECO layout, with the STIL file and coverage report of release 1.5 |
+| `make eco-views` | the views of the ECO layout, with the STIL file and coverage report |
 
 The self-tests of the own checks are the targets of the same name with `-selftest`.
 
@@ -205,6 +205,7 @@ with the same ECO layout and SIGNOFF PASS for both of its configurations (run re
 | 1.2 | c9cb4d8 | the layout of release 1.1, then the ECO of release 1.2 on its routed database, with the patches of `eco/` in that commit | release-1.2 |
 | 1.3 | bcfa05f | the layout of release 1.3, with the spare cells | release-1.3 |
 | 1.4 | cb22db2 | the layout of release 1.3, then the metal-only ECO of release 1.4 on its routed database | release-1.4 |
+| 1.5 | 2e7cd70 | as for release 1.4, then the stuck-at patterns of its netlist and their checks | release-1.5 |
 
 The machine needs the sign-off command `signoff`, which is the project's sign-off and is not part of this
 repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with ABC, KLayout, Verilator, g++, ImageMagick (`magick`, for the
@@ -220,8 +221,8 @@ Stages depend on the content of their inputs, through stamps in `build/stamps`.
 | `tb/` | the testbench `watton_sf_tb` and its reference model |
 | `constraints/` | `func.sdc`, `shift.sdc` and `bist.sdc` |
 | `flow/` | flow settings and the floorplan, pad-ring, macro, grid, scan, spare-cell, clock-tree, hold, routing, metal-only trial, ECO and view scripts |
-| `signoff/` | the sign-off configuration, those of the release 1.4 ECO and the metal-only trial, the specification's locked limits and the open items |
-| `eco/` | the RTL and bench patches of release 1.4 and the design file of the patched copy |
+| `signoff/` | the sign-off configuration, those of the ECO and the metal-only trial, the specification's locked limits and the open items |
+| `eco/` | the RTL and bench patches of releases 1.4 (`rtl.patch`, `bench.patch`) and 1.6 (`traffic_hold_*.patch`) and the design file of the patched copy |
 | `doc/` | specification, interface, design review, integration notes, pinout and power tables, the floorplan and layout pictures and the IR maps |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `scripts/` | the project's own checks and its stuck-at pattern generator |
