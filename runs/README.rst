@@ -419,3 +419,13 @@ cause, fix and figures.
      - pass
      - 
      - release-1.5
+   * - eco-5
+     - 70caf9b, on the layout of eco-4
+     - release 1.6 metal-only ECO, one more spare, whole run SIGNOFF PASS, frozen 10 of 10, goals 8 of 8, 96.59% stuck-at test coverage, partial-load ratio open
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - eco-5
