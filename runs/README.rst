@@ -429,3 +429,13 @@ cause, fix and figures.
      - pass
      - 861,677 um2
      - eco-5
+   * - release-1.6
+     - acc6358 (tag ``v1.6``), clean checkout
+     - release 1.3 and the ECO of releases 1.4 and 1.6 with its stuck-at patterns: SIGNOFF PASS for both, the same files as eco-5, every pattern passed through the pads, 657 of 657 redundant faults proved, 86 min
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - release-1.6

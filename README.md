@@ -32,13 +32,16 @@ release 1.3, so that `make` still builds its layout. The ECO is a scripted stage
 database, the change of release 1.4 and then that of release 1.6 (`make eco`). The first step writes the same
 database as release 1.4 did.
 
-Release 1.6 is tagged `v1.6`. The whole run eco-5 of the ECO configuration `signoff/watton_sf_eco.toml` gave
+Release 1.6 is commit acc6358 (tag `v1.6`). The whole run eco-5 of the ECO configuration `signoff/watton_sf_eco.toml` gave
 **SIGNOFF PASS** for `watton_sf-eco` with 31 checks passed, its frozen check 10 of 10 against the release 1.3
 layout and its goals 8 of 8 (12 nets rerouted against release 1.3, the two changes' own). The ECO's own checks
 pass except for the partial-load ratio, below. The stuck-at patterns of the release 1.6 netlist reach 96.59%
 test coverage (89.31% fault coverage) in 5,557 patterns after the chain test, 105.1 ms at 20 MHz shift. Every
 pattern was shifted through the pads of the final netlist with the kit's cell models with no mismatch, each of
-200 injected faults was detected, and all 657 faults classed redundant were proved so by a SAT check of its own.
+200 injected faults was detected, and all 657 faults classed redundant were proved so by a SAT check of its own. `make signoff` ran once from a
+clean checkout of acc6358 (run record release-1.6, 86 min). It built release 1.3 with **SIGNOFF PASS** (29 passed)
+and the ECO with **SIGNOFF PASS** for `watton_sf-eco` (30 passed, frozen 10 of 10), with the same final DEF,
+netlist, GDS (4d652433) and patterns as eco-5, and exit status 2 from the partial-load ratio alone.
 
 Release 1.5 (commit 2e7cd70, tag `v1.5`) added the stuck-at pattern generator and the STIL file with its coverage
 report among the hand-off views, with the layout of release 1.4. Release 1.4 (commit cb22db2, tag `v1.4`) is a
@@ -56,7 +59,7 @@ Release 1.2 (commit c9cb4d8, tag `v1.2`) is a functional ECO on the routed datab
 Each stays buildable from its commit (Earlier releases, below). The figures of release 1.2 beside those of 1.3
 are in run record signoff-8.
 
-| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.6: eco-5 (70caf9b) and release-1.6 (v1.6) |
+| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.6: eco-5 (70caf9b) and release-1.6 (v1.6, acc6358) |
 |---|---|---|---|
 | Setup, every mode, slow corner, 5% OCV | 0 | +0.191 ns (func and bist), +7.124 ns (shift) | +0.191 ns (func and bist), +7.124 ns (shift) |
 | Setup at a register's D pin or a macro input, func, slow corner | 0 | +0.635 ns (signoff-8 layout, `make interface-slack`) | +0.635 ns (eco-5); the paths of release 1.4 +5.891 ns and of release 1.6 +2.003 ns |
