@@ -54,9 +54,9 @@ of ``bist_select_q`` that the netlist already had.
    PASS  lvs          23 of 23 items passed, 1372 s
    PASS  goals        8 of 8 items passed, 0 s
 
-The mutant bars gave 28 of 30 and 17 of 20. The survivors in ``mutants.csv`` are 11, 21, 91, 93 and 95, the
-reset and power-only mutants that the README and run record mutants-2 discuss, and none lies in the changed
-lines.
+The mutant bars gave 28 of 30 and 17 of 20. The survivors in ``mutants.csv`` are 11, 21, 91, 93 and 95, and none
+lies in the changed lines. The README and run record mutants-2 discuss 11, 21 and 91. Mutants 93 (a slot's hit
+term in the latency ring's ``slot_hit``) and 95 (``derand_capture`` stuck at 1) were not traced in this run.
 
 Figures
 -------
