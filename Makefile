@@ -28,6 +28,7 @@ help:
 	@echo "make floorplan-picture doc/floorplan.png, the floorplan by unit from the final DEF"
 	@echo "make power-doc    doc/power_table.rst, the hand-off power table of a routed power run"
 	@echo "make drc-extra    the kit's extra DRC rules on the final GDS, outside the whole run"
+	@echo "make wide-space   the kit's recommended TopMetal2 spacing (TM2.bR) on the final GDS"
 	@echo "make enable-rules the bench runs on the RTL with the clock-gate and register enable rules asserted"
 
 FORCE:
@@ -121,7 +122,7 @@ include flow/power.mk
 CI_STEPS := function enable-rules enable-rules-selftest idle-selftest eco-bench eco-bench-selftest atpg-selftest \
   redundancy-proof-selftest pattern-check-selftest synth place check-placed check-placed-selftest early \
   check-floorplan check-floorplan-selftest equivalence-placed equivalence-selftest scan-shift scan-shift-selftest reset-check \
-  reset-check-placed reset-check-selftest spare-check-placed spare-check-placed-selftest
+  reset-check-placed reset-check-selftest spare-check-placed spare-check-placed-selftest wide-space-selftest
 
 # make stops at the first step that fails, so reaching the end means that every step passed
 ci: $(CI_STEPS)
@@ -157,7 +158,7 @@ SIGNOFF_RUN ?= build/signoff/whole
 # Every own check runs, and the list of those that failed ends the output. A missed power ratio fails
 # power-routed, and must not keep the other checks or the sign-off run from running.
 OWN_CHECKS = "scan-shift NETLIST=$(FINAL_NETLIST)" "reset-check NETLIST=$(FINAL_NETLIST)" bist-final clock-check \
-  spare-check power-routed views views-check
+  spare-check power-routed views views-check wide-space
 
 own-checks: final
 	@failed=""; for check in $(OWN_CHECKS); do \

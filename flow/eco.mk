@@ -213,7 +213,7 @@ eco-views: $(ECO_FINISH)/5_route_slow.spef $(ECO_FINISH)/5_route_fast.spef $(ECO
 # The views bring the stuck-at patterns of release 1.5. The pattern check then shifts every one of them
 # through the pads, and every redundant fault is proved.
 ECO_OWN_CHECKS = eco-scan-shift eco-reset-check eco-bist-final eco-clock-check eco-spare-check eco-power-routed \
-  eco-views eco-masks "pattern-check PATCHECK_SERIAL=0" "redundancy-proof REDUNDANCY_COUNT=0"
+  eco-views eco-masks eco-wide-space "pattern-check PATCHECK_SERIAL=0" "redundancy-proof REDUNDANCY_COUNT=0"
 
 eco-own-checks: eco
 	@failed=""; for check in $(ECO_OWN_CHECKS); do \
@@ -225,6 +225,12 @@ eco-own-checks: eco
 eco-masks: $(ECO_FINAL)/watton_sf.gds $(FINAL_DIR)/watton_sf.gds
 	$(MAKE) --no-print-directory mask-diff MASK_BASE=$(FINAL_DIR)/watton_sf.gds MASK_NEW=$(ECO_FINAL)/watton_sf.gds \
 	  MASK_REPORT=$(ECO_DIR)/masks.txt
+
+# the kit's recommended TopMetal2 spacing on the ECO's GDS, as on that of release 1.3
+.PHONY: eco-wide-space
+
+eco-wide-space: $(ECO_FINAL)/watton_sf.gds
+	$(call wide_space,$<,$(ECO_DIR)/wide_space.txt)
 
 eco-signoff: eco final $(ECO_NETLIST)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RUN)

@@ -208,3 +208,33 @@ $(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.def flow/write_netlist.tcl | flow-rout
 power-routed: $(FINAL_NETLIST) $(FLOW_RESULTS)/6_final.def $(FINISH_DIR)/5_route_typ.txt
 	$(MAKE) --no-print-directory power POWER_NETLIST=$(FINAL_NETLIST) POWER_DB=$(FLOW_RESULTS)/6_final.def \
 	  POWER_SPEF=$(FINISH_DIR)/5_route_typ.spef POWER_CLOCK_TREE=1 POWER_DIR=build/power_routed
+
+# The kit's recommended TopMetal2 rule TM2.bR (5 um beside a line wider than 5 um over a run of more than
+# 50 um), which the sign-off command's DRC does not report, measured on the final GDS. Any marker fails.
+# $(call wide_space,GDS,REPORT)
+define wide_space
+mkdir -p $(dir $(2))
+python3 scripts/drc/wide_space.py $(1) --top $(SYNTH_TOP) > $(2).new; status=$$?; cat $(2).new; mv $(2).new $(2); \
+  exit $$status
+endef
+
+WIDE_SPACE_CASES = build/drc/selftest
+
+.PHONY: wide-space wide-space-selftest
+
+wide-space: $(FINAL_DIR)/watton_sf.gds
+	$(call wide_space,$<,build/drc/wide_space.txt)
+
+# Two 8 um lines 2 um apart over 100 um must fail with one marker, the same 5 um apart must pass, and a
+# missing file must be an error.
+wide-space-selftest: scripts/drc/wide_space.py tests/cases/topmetal2_spacing.py
+	rm -rf $(WIDE_SPACE_CASES) && mkdir -p $(WIDE_SPACE_CASES)
+	python3 tests/cases/topmetal2_spacing.py --space 2.0 --output $(WIDE_SPACE_CASES)/close.gds
+	python3 tests/cases/topmetal2_spacing.py --space 5.0 --output $(WIDE_SPACE_CASES)/apart.gds
+	status=0; python3 scripts/drc/wide_space.py $(WIDE_SPACE_CASES)/close.gds --top topmetal2_spacing \
+	  > $(WIDE_SPACE_CASES)/close.txt || status=$$?; cat $(WIDE_SPACE_CASES)/close.txt; test $$status -eq 1
+	grep -q '^TM2.bR: 1 markers' $(WIDE_SPACE_CASES)/close.txt
+	python3 scripts/drc/wide_space.py $(WIDE_SPACE_CASES)/apart.gds --top topmetal2_spacing
+	status=0; python3 scripts/drc/wide_space.py $(WIDE_SPACE_CASES)/missing.gds --top topmetal2_spacing \
+	  || status=$$?; test $$status -eq 2
+	@echo "the wide-space check caught the lines 2 um apart, passed them 5 um apart and refused a missing file"
