@@ -77,14 +77,25 @@ FINISH_ECO = ECO_LIBS_slow="$(FINISH_LIBS_slow)" ECO_LIBS_fast="$(FINISH_LIBS_fa
   MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
   $(foreach layer,METAL2 METAL3 METAL4 METAL5,ROUTE_ADJUST_$(layer)=$(call config_value,ROUTE_ADJUST_$(layer)))
 
-$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/drt.sha | flow-router
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_4_hold.odb: $(STAMPS)/drt.sha | flow-router
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	mkdir -p $(FINISH_DIR)
 	$(FINISH_ECO) ECO_IN_ODB=$(abspath $(FLOW_RESULTS)/5_3_fillcell.odb) ECO_OUT_ODB=$(abspath $@) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco_hold.tcl > $(FINISH_DIR)/eco_hold.log 2>&1 \
 	  || { tail -20 $(FINISH_DIR)/eco_hold.log; exit 1; }
 	grep '^hold eco:\|RSZ-0032\|DRT-0199\|ANT-000' $(FINISH_DIR)/eco_hold.log
 	test ! -s $(FINISH_DIR)/eco_drc.rpt
+
+# The outer TopMetal2 line of the core ring moves out on the south and north sides, on the routed
+# database, and nothing else changes (flow/ring_space.tcl).
+$(eval $(call content_stamp,ring,$(FLOW_RESULTS)/5_4_hold.odb flow/ring_space.tcl))
+$(STAMPS)/ring.sha: $(FLOW_RESULTS)/5_4_hold.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/ring.sha | flow-router
+	RING_IN_ODB=$(abspath $(FLOW_RESULTS)/5_4_hold.odb) RING_OUT_ODB=$(abspath $@) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) flow/ring_space.tcl > $(FINISH_DIR)/ring_space.log 2>&1 \
+	  || { tail -20 $(FINISH_DIR)/ring_space.log; exit 1; }
+	grep '^ring space:' $(FINISH_DIR)/ring_space.log
 
 $(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb flow/config.mk))
 $(STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb

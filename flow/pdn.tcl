@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The ring takes the core supply pads' current on both top metals, and the straps carry it across
-# to the cell rails.
+# to the cell rails. Its two lines stand 2 um apart here; on the routed database the stage of
+# flow/ring_space.tcl moves the outer TopMetal2 line of the south and north sides 3 um out.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 2.0 -core_offsets 3.0 \
   -connect_to_pads
