@@ -179,7 +179,9 @@ The figures of release 1.6 are those of the whole sign-off run eco-5 of the ECO 
 commit 70caf9b, and of the own checks made on the same layout. Release 1.3 (run signoff-8, the layout of commit
 234889a) stands beside them. The slack of each interface is the worst over the three corners, with the corner
 named, as ``make interface-slack`` reads it from a run's layout and parasitics. The release run release-1.6 built
-both layouts from a clean checkout (run record release-1.6).
+both layouts from a clean checkout (run record release-1.6). Release 1.7 moves one TopMetal2 line of the supply
+ring and changes no cell or signal wire: its whole run signoff-9-eco at commit 7355c40, with the own checks and
+``make interface-slack`` and ``make path-slack`` on its layout, gave every figure of the release 1.6 column.
 
 .. list-table::
    :header-rows: 1
@@ -723,6 +725,48 @@ of release 1.4 (``make mask-diff``, run record eco-5) lists the masks that this 
 
 Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are the same as in releases 1.3 and 1.4.
 
+Top-metal change of release 1.7
+-------------------------------
+
+Release 1.7 is the layout of release 1.6 with one change in TopMetal2 alone, and no change of function. The core
+supply ring has two 8 um lines round the core, ``VDD`` outside and ``VSS`` inside, 2 um apart on TopMetal1 and
+TopMetal2. Along the south and north sides of the core the two TopMetal2 lines run side by side over 1,811 um,
+where the kit's recommended rule TM2.bR asks for 5 um beside a line wider than 5 um over a parallel run of more
+than 50 um. From release 1.7 the outer line of each of those sides lies 3 um further out, 5 um from the inner
+one. The line covered 28 TopVia2 arrays that join it to the ``VDD`` straps of TopMetal1 (23 on the south side, one
+on the north side) and to the ring's TopMetal1 lines at the four corners. Over each of them a TopMetal2 tab, as
+wide as its array (2.2 um, 8 um at a corner) and 3 um high, keeps the part that the moved line no longer covers,
+so every via stays where it was. A tab faces the inner line at the old 2 um over no more than its own width,
+which the minimum space of TM2.b allows and TM2.bR does not judge. On TopMetal1, where the ring's lines form the
+west and east sides, the kit has no such rule.
+
+The step runs on the routed database of release 1.3 after its hold ECO, and ahead of the ECO steps of releases
+1.4 and 1.6, which then run on it as before (``flow/ring_space.tcl``, in ``make finish``). ``make final``
+therefore builds the cells and wires of release 1.3 with the ring of release 1.7, and ``make eco`` the layout of
+release 1.7. Every cell, signal wire and via, and the netlist, are those of release 1.6. Fill was drawn again on
+TopMetal2 alone, where five fill shapes moved. An XOR of the final GDS with that of release 1.6, rebuilt from
+commit c080f34 (sha256 4d652433; ``make mask-diff``), lists the one mask that this revision orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Changed
+   * - TopMetal2
+     - 134/0 and 134/22
+     - the two moved lines with their 28 tabs (an XOR of 28 shapes, 21,723 um2), and 5 fill shapes (180 um2)
+
+Every other layer is the same as in release 1.6. The GDS that ``make final`` builds differs from that of release
+1.3 in the same shapes and nothing else.
+
+The sign-off command's DRC does not report TM2.bR. The project's own check ``make wide-space``
+(``eco-wide-space`` for the ECO layout, among the own checks of both layouts) measures it on the final GDS: the
+space between any two facing TopMetal2 edges closer than 5 um with a projected run of more than 50 um, one of them
+on a part of a line wider than 5 um. On the GDS of releases 1.3 and 1.6 it finds two markers, 2.00 um at
+(1239.84, 335.76) and (1239.84, 2143.92), the middle of the gap along the south and north sides, and on release
+1.7 none.
+
 Memory BIST
 -----------
 
@@ -816,11 +860,11 @@ back.
 Known limits and open items
 ---------------------------
 
-The run eco-5 on the release 1.6 layout, like eco-4 on release 1.4 and signoff-8 on release 1.3 before it, ends
-with SIGNOFF PASS, but the following stand open or were not checked.
+The run signoff-9-eco on the release 1.7 layout, like eco-5 on release 1.6, eco-4 on release 1.4 and signoff-8 on
+release 1.3 before it, ends with SIGNOFF PASS, but the following stand open or were not checked.
 
-* Partial-load power misses the specification's ratio: 54.2% of full load against 50% in releases 1.6 and 1.4
-  (run records eco-5 and eco-4) as in release 1.3 (15.09 mW full load, run signoff-8), 54.5% in release 1.2, 55.1% in release 1.1 and 56.6% in release 1.0. Every
+* Partial-load power misses the specification's ratio: 54.2% of full load against 50% in releases 1.7, 1.6 and
+  1.4 (run records signoff-9, eco-5 and eco-4) as in release 1.3 (15.09 mW full load, run signoff-8), 54.5% in release 1.2, 55.1% in release 1.1 and 56.6% in release 1.0. Every
   workload pays a floor of about 2.1 mW in the clock tree above the gates, the stub output stage and the
   free-running control, and above that floor partial load takes 47% of full load's power for 30% of its hits,
   since the link receiver's inputs switch with the data and the latency ring writes at every non-empty crossing
@@ -830,10 +874,18 @@ with SIGNOFF PASS, but the following stand open or were not checked.
   built for the new placement takes 0.094 mW more at full load, and the repair buffers 0.168 mW less. The spares'
   leakage is 0.17 uW (run record signoff-8).
 * The kit's extra DRC rules are left out of the whole run, as at a release, and are run on their own on the final
-  GDS (``make drc-extra``, ``make eco-drc-extra``). They were not run on the final GDS of release 1.6. They passed
+  GDS (``make drc-extra``, ``make eco-drc-extra``). They were not run on the final GDS of releases 1.6 and 1.7. They passed
   on the final GDS of release 1.4 in 4 h 21 min (run record drc-extra-5) and on the released GDS of release 1.3 in 4 h 9 min (drc-extra-4), and earlier on the GDS
   of release 1.0 (drc-extra-1) and of an earlier ECO layout of release 1.2 (drc-extra-2). The 926 markers where a
   bond pad meets its pad cell are noted and not counted.
+* The sign-off command's DRC does not report the kit's recommended rule TM2.bR: the runs drc-extra-4 and
+  drc-extra-5, with the extra rules, passed on the GDS of releases 1.3 and 1.4, whose ring has the two markers of
+  this rule. The own check ``make wide-space`` (``eco-wide-space`` for the ECO layout) stands in for it on the
+  final GDS of both layouts (Top-metal change of release 1.7). The kit's own deck, run on its TopMetal2 table with
+  the recommended rules on, in its deep and its flat mode, found no marker on the GDS of release 1.3, nor on the
+  self-test's two 8 um lines 2 um apart, so it does not stand in. The kit's other recommended rules, the exit
+  metal of a bond pad (Pad.fR, noted by the extra rules above) and the per-chip counts of npn emitters and MIM
+  area, for devices that the design does not have, were not run on their own.
 * The spare cells cover small changes only (Spare cells). Releases 1.4 and 1.6 used three of them and were each
   signed off in full (run records eco-4 and eco-5). The earlier metal-only trial (run record metal-1) was checked for the frozen layers,
   logic, routing and goals only.

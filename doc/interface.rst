@@ -553,9 +553,13 @@ Trigger during ``traffic_hold``). Up to release 1.4 it followed the ``traffic_ho
 later, so a hold lost the two crossings taken just before it and wrote the two taken just before its release.
 Release 1.5 added test patterns and changed nothing in the chip. Only the metal and via masks change.
 
+Release 1.7 changes the TopMetal2 mask of release 1.6 alone: the outer line of the core supply ring along the
+south and north sides of the core lies 3 um further out, so that its two lines keep the kit's recommended spacing
+(integration notes, Top-metal change of release 1.7). Nothing at the pins or in the function changes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 28 12 12 12 12 12 12
 
    * - Item
      - Release 1.1
@@ -563,8 +567,10 @@ Release 1.5 added test patterns and changed nothing in the chip. Only the metal 
      - Release 1.3
      - Release 1.4
      - Release 1.6
+     - Release 1.7
    * - Empty stub ``{position, bend}``
      - 12'hFF0
+     - 12'hFFF
      - 12'hFFF
      - 12'hFFF
      - 12'hFFF
@@ -575,8 +581,10 @@ Release 1.5 added test patterns and changed nothing in the chip. Only the metal 
      - 36'hFFFFFFFFF
      - 36'hFFFFFFFFF
      - 36'hFFFFFFFFF
+     - 36'hFFFFFFFFF
    * - ``stub_data`` while ``rst_n`` is low
      - 18'h30FF0
+     - 18'h3FFFF
      - 18'h3FFFF
      - 18'h3FFFF
      - 18'h3FFFF
@@ -587,10 +595,12 @@ Release 1.5 added test patterns and changed nothing in the chip. Only the metal 
      - none
      - none
      - none
+     - none
    * - ``link_error`` cleared by
      - ``rst_n``
      - ``rst_n``
      - ``rst_n``
+     - ``rst_n`` and each status read
      - ``rst_n`` and each status read
      - ``rst_n`` and each status read
    * - Event bit 139 set
@@ -599,8 +609,10 @@ Release 1.5 added test patterns and changed nothing in the chip. Only the metal 
      - from a link error until ``rst_n``
      - from a link error until the next status read
      - from a link error until the next status read
+     - from a link error until the next status read
    * - Each empty stub in bits [115:80] of an event
      - 12'hFF0
+     - 12'hFFF
      - 12'hFFF
      - 12'hFFF
      - 12'hFFF
@@ -611,12 +623,14 @@ Release 1.5 added test patterns and changed nothing in the chip. Only the metal 
      - all layers, with 99 clusters of spare cells
      - metal and via layers of release 1.3 changed, two spare cells used
      - metal and via layers of release 1.4 changed, one more spare cell used
+     - TopMetal2 of release 1.6 changed, no cell or via
    * - Ring write of a crossing decided by
      - ``traffic_hold`` at the write
      - ``traffic_hold`` at the write
      - ``traffic_hold`` at the write
      - ``traffic_hold`` at the write
      - ``traffic_hold`` and BIST in the crossing's own slot
+     - ``traffic_hold`` and BIST in the crossing's own slot
 
-Pins, timing, the resets, BIST and test mode are the same in all five releases. The register ring differs only in
+Pins, timing, the resets, BIST and test mode are the same in all six releases. The register ring differs only in
 the clearing of ``link_error``, and the trigger path only in the ring write of the last row.

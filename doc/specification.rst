@@ -524,7 +524,8 @@ Floorplan
        BIST at the north centre
    * - Grid
      - core ring and straps on TopMetal1 and TopMetal2 from the ten core supply pads, Metal1 rails, Metal5 and
-       TopMetal1 straps over the macros crossing their Metal4 supply pins
+       TopMetal1 straps over the macros crossing their Metal4 supply pins. The ring's two 8 um lines stand 2 um
+       apart on TopMetal1 and, along the south and north sides, 5 um apart on TopMetal2 (from release 1.7)
    * - Routing
      - signals on Metal1 to Metal5
    * - Clock

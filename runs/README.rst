@@ -439,3 +439,13 @@ cause, fix and figures.
      - pass
      - 861,677 um2
      - release-1.6
+   * - signoff-9
+     - 7355c40, the layouts of release-1.6 with the ring step
+     - release 1.7: the outer TopMetal2 ring lines moved 3 um out on the routed database, TopMetal2 alone changed, SIGNOFF PASS for both layouts, TM2.bR own check clean (two markers on releases 1.3 and 1.6), partial-load ratio open
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - signoff-9

@@ -15,6 +15,19 @@ routed layout is in `doc/layout.png` (`make picture`).*
 
 ## Status
 
+Release 1.7 changes the TopMetal2 mask of release 1.6 alone, and nothing in the function. The core supply ring's
+two 8 um lines stood 2 um apart on TopMetal2 along the south and north sides of the core, over 1,811 um, where the
+kit's recommended rule TM2.bR asks for 5 um beside a line wider than 5 um over a run of more than 50 um. The outer
+line (`VDD`) of each of those sides now lies 3 um further out, and a TopMetal2 tab over each of the 28 TopVia2
+arrays that it covered keeps every via in place (integration notes, Top-metal change of release 1.7). The step
+(`flow/ring_space.tcl`) runs on the routed database of release 1.3 after its hold ECO, so `make final` builds the
+cells and wires of release 1.3 with this ring, and `make eco` then builds release 1.7 with the two ECO steps as
+before. Every cell, signal wire and via and both netlists are those of releases 1.3 and 1.6, and the final GDS
+differs from that of release 1.6 on TopMetal2 alone (`make mask-diff`). The sign-off command's DRC does not report
+TM2.bR, so the own check `make wide-space` (`eco-wide-space` for the ECO layout) stands in for it: it finds two
+markers of 2.00 um, at (1239.84, 335.76) and (1239.84, 2143.92), on the GDS of releases 1.3 and 1.6, and none on
+either layout of release 1.7.
+
 Release 1.6 is a metal-only change of release 1.4: a crossing is written into the latency ring only if
 `traffic_hold` was 0 and no BIST run was in progress in the crossing's own S2 slot, in which it takes the rest of
 its configuration (Watton-SF interface, Register ring; Watton-SF specification, Trigger path). A hold therefore
@@ -59,46 +72,53 @@ Release 1.2 (commit c9cb4d8, tag `v1.2`) is a functional ECO on the routed datab
 Each stays buildable from its commit (Earlier releases, below). The figures of release 1.2 beside those of 1.3
 are in run record signoff-8.
 
-| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.6: eco-5 (70caf9b) and release-1.6 (v1.6, acc6358) |
-|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV | 0 | +0.191 ns (func and bist), +7.124 ns (shift) | +0.191 ns (func and bist), +7.124 ns (shift) |
-| Setup at a register's D pin or a macro input, func, slow corner | 0 | +0.635 ns (signoff-8 layout, `make interface-slack`) | +0.635 ns (eco-5); the paths of release 1.4 +5.891 ns and of release 1.6 +2.003 ns |
-| Hold, every mode and corner | 0 | +0.062 ns (func and shift, fast corner) | +0.062 ns; the paths of release 1.4 +0.541 ns and of release 1.6 +0.489 ns |
-| Crossings sustained | one every 3 clocks | 3.000 (bench of 5b884e5) | 3.000 (patched bench) |
-| Hit-to-stub latency | at most 24 clocks, identical every crossing | 14.1 to 16.8 clocks, identical every crossing within a run | the same |
-| `link_error` at status reads | cleared by each read, no error lost in the clock of the read (release 1.4) | sticky until `rst_n` | the bench's `status_clear` run passes, and fails on the release 1.3 RTL |
-| Flops behind clock gates | at least 90% | 97.9%, spare flops apart | 97.9% |
-| `clk` insertion delay from the pad | at most 3.5 ns | 2.803 ns, slow corner, routed and extracted | 2.803 ns |
-| Idle power | at most 15% of full load | 12.4% (1.87 of 15.09 mW) | 12.4% (1.87 of 15.09 mW) |
-| Partial-load power | at most 50% of full load | **54.2%** (8.17 of 15.09 mW) | **54.2%** (8.17 of 15.09 mW) |
-| Full-load standard-cell power | | 15.088 mW | 15.092 mW |
-| Idle pad power, every stub line still | below full load | 2.87 mW; the idle run on the routed netlist watched 4,689 `out_clk` edges with no `stub_data` change | 2.87 mW |
-| Spare cells, by type and cluster, ties, open outputs, lock, reach | as planned, reach at most 160 um | 99 clusters, 792 gates and flops, 297 ties; reach 150.9 um | 3 used (`spare_rr1_inv`, `spare_b02x02_mux2`, `spare_b02x06_mux2`), 789 free, the rest as planned |
-| Metal-only change, frozen against the routed layout of release 1.3 | no cell added, removed, resized or moved | trial metal-1: 0, 0, 0, 0; 23 nets rerouted | 0, 0, 0, 0; 12 nets rerouted, 7 and 5 the two changes' own |
-| Masks that differ from release 1.3 | metal and via layers only | Via1 to Via4, Metal2 to Metal5 (`make eco-masks`), and the same layers against release 1.4 (`make mask-diff`) |
-| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | hold in every bench run |
-| Static IR drop per core rail | 2% at 1.25 times full load | 0.53% (VSS, 5.05 mV, times 1.25) | 0.53% (VSS, 5.05 mV, times 1.25) |
-| BIST on all six macros, final netlist | all pass | 6 of 6 | 6 of 6 |
-| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 | 18 of 18 |
-| Four-state reset check, final netlist | no control output unknown | 22 of 22 | 22 of 22 |
-| DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | DRC 3 of 3, LVS 23 of 23, density passed |
-| Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | the same |
-| Size | about 32,000 cells | 38,049 logic cells, and the spares apart | the same cells |
-| Ring write of a crossing | follows `traffic_hold` and BIST in the crossing's own slot (release 1.6) | follows `traffic_hold` at the write | the bench's `hold_switch` run passes, and fails on the release 1.4 RTL |
-| Stuck-at test coverage, final netlist | at least 95% | no patterns | 96.59% (eco-5 and release-1.6, `make atpg`) |
-| Stuck-at fault coverage | | | 89.31% (eco-5 and release-1.6) |
-| Stuck-at patterns | | | chain test, 5,545 capture and 12 reset patterns, 105.1 ms at 20 MHz (eco-5 and release-1.6) |
-| Redundant faults proved | all | | 657 of 657 (eco-5 and release-1.6, `make redundancy-proof`) |
-| Patterns on the final netlist, kit cell models | all pass | | all 5,557 through the pads and loaded directly, 0 mismatches; 200 of 200 injected faults detected (eco-5 and release-1.6) |
+| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.6: eco-5 (70caf9b) and release-1.6 (v1.6, acc6358) | Release 1.7: signoff-9 and signoff-9-eco (7355c40) |
+|---|---|---|---|---|
+| Setup, every mode, slow corner, 5% OCV | 0 | +0.191 ns (func and bist), +7.124 ns (shift) | +0.191 ns (func and bist), +7.124 ns (shift) | the same |
+| Setup at a register's D pin or a macro input, func, slow corner | 0 | +0.635 ns (signoff-8 layout, `make interface-slack`) | +0.635 ns (eco-5); the paths of release 1.4 +5.891 ns and of release 1.6 +2.003 ns | the same |
+| Hold, every mode and corner | 0 | +0.062 ns (func and shift, fast corner) | +0.062 ns; the paths of release 1.4 +0.541 ns and of release 1.6 +0.489 ns | the same |
+| Crossings sustained | one every 3 clocks | 3.000 (bench of 5b884e5) | 3.000 (patched bench) | the same |
+| Hit-to-stub latency | at most 24 clocks, identical every crossing | 14.1 to 16.8 clocks, identical every crossing within a run | the same | the same |
+| `link_error` at status reads | cleared by each read, no error lost in the clock of the read (release 1.4) | sticky until `rst_n` | the bench's `status_clear` run passes, and fails on the release 1.3 RTL | the same |
+| Flops behind clock gates | at least 90% | 97.9%, spare flops apart | 97.9% | the same |
+| `clk` insertion delay from the pad | at most 3.5 ns | 2.803 ns, slow corner, routed and extracted | 2.803 ns | the same |
+| Idle power | at most 15% of full load | 12.4% (1.87 of 15.09 mW) | 12.4% (1.87 of 15.09 mW) | the same |
+| Partial-load power | at most 50% of full load | **54.2%** (8.17 of 15.09 mW) | **54.2%** (8.17 of 15.09 mW) | the same |
+| Full-load standard-cell power | | 15.088 mW | 15.092 mW | the same |
+| Idle pad power, every stub line still | below full load | 2.87 mW; the idle run on the routed netlist watched 4,689 `out_clk` edges with no `stub_data` change | 2.87 mW | the same |
+| Spare cells, by type and cluster, ties, open outputs, lock, reach | as planned, reach at most 160 um | 99 clusters, 792 gates and flops, 297 ties; reach 150.9 um | 3 used (`spare_rr1_inv`, `spare_b02x02_mux2`, `spare_b02x06_mux2`), 789 free, the rest as planned | the same |
+| Metal-only change, frozen against the routed layout of release 1.3 | no cell added, removed, resized or moved | trial metal-1: 0, 0, 0, 0; 23 nets rerouted | 0, 0, 0, 0; 12 nets rerouted, 7 and 5 the two changes' own | 0, 0, 0, 0; 12 nets rerouted, as in release 1.6 |
+| Masks that differ | metal and via layers only | | Via1 to Via4, Metal2 to Metal5, against release 1.3 (`make eco-masks`) and against release 1.4 (`make mask-diff`) | TopMetal2 alone, against release 1.6 (`make mask-diff`) |
+| No SRAM access on empty crossings, no derandomizer access without a trigger | assertions | hold in every bench run | hold in every bench run | the same |
+| Static IR drop per core rail | 2% at 1.25 times full load | 0.53% (VSS, 5.05 mV, times 1.25) | 0.53% (VSS, 5.05 mV, times 1.25) | 0.53% (VSS, 5.04 mV, times 1.25) |
+| BIST on all six macros, final netlist | all pass | 6 of 6 | 6 of 6 | the same |
+| Scan shift through every chain, final netlist | all 18 chains | 18 of 18 | 18 of 18 | the same |
+| Four-state reset check, final netlist | no control output unknown | 22 of 22 | 22 of 22 | the same |
+| DRC, LVS, density, with seal ring and fill | clean | DRC 3 of 3, LVS 23 of 23, density passed | DRC 3 of 3, LVS 23 of 23, density passed | DRC 3 of 3, LVS 23 of 23, density passed, for both layouts |
+| Die outline | 6.151 mm2 (goal) | 2,480 um square, 6.1504 mm2 | the same | the same |
+| Size | about 32,000 cells | 38,049 logic cells, and the spares apart | the same cells | the same |
+| Ring write of a crossing | follows `traffic_hold` and BIST in the crossing's own slot (release 1.6) | follows `traffic_hold` at the write | the bench's `hold_switch` run passes, and fails on the release 1.4 RTL | the same |
+| Stuck-at test coverage, final netlist | at least 95% | no patterns | 96.59% (eco-5 and release-1.6, `make atpg`) | the same |
+| Stuck-at fault coverage | | | 89.31% (eco-5 and release-1.6) | the same |
+| Stuck-at patterns | | | chain test, 5,545 capture and 12 reset patterns, 105.1 ms at 20 MHz (eco-5 and release-1.6) | the same |
+| Redundant faults proved | all | | 657 of 657 (eco-5 and release-1.6, `make redundancy-proof`) | the same |
+| Patterns on the final netlist, kit cell models | all pass | | all 5,557 through the pads and loaded directly, 0 mismatches; 200 of 200 injected faults detected (eco-5 and release-1.6) | the same |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (the kit's recommended TM2.bR), own check | 5 um | 2 markers of 2.00 um (`make wide-space` on the GDS 857acc21) | 2 markers of 2.00 um (`make eco-wide-space` on the GDS 4d652433) | none, on both layouts |
 
 Figures of release 1.3 come from the whole run signoff-8 and the own checks of the layout of commit 234889a in the
 main checkout, which release-1.3 built again from a clean checkout with the same DEF, netlist and GDS (sha256 of
 the GDS 857acc21). Figures of release 1.6 come from the whole run eco-5 and the ECO's own checks in the main
 checkout at commit 70caf9b (run record eco-5), which release-1.6 built again from a clean checkout with the same
 files. The setup at a D pin or macro input was read from each run's layout and parasitics by
-`make interface-slack`, and that of the changed paths by `make path-slack`. The IR maps, the power table and the
-layout picture in `doc/` are those of the release 1.6 layout. The pinout and the floorplan picture are those of
-release 1.4, whose pins and cell places release 1.6 keeps.
+`make interface-slack`, and that of the changed paths by `make path-slack`. Figures of release 1.7 come from one
+`make signoff` in the main checkout at commit 7355c40 (run record signoff-9, 78 min): the whole run signoff-9 of
+the cells and wires of release 1.3 with the ring of release 1.7 gave **SIGNOFF PASS** for `watton_sf` (30 passed),
+and signoff-9-eco of the release 1.7 layout **SIGNOFF PASS** for `watton_sf-eco` (31 passed, frozen 10 of 10
+against the first, goals 8 of 8), with exit status 2 from the partial-load ratio alone. Every figure of both runs
+and of their own checks equals that of signoff-8 and eco-5 as the table gives it. The IR maps, the power table
+and the layout picture in `doc/` are those of the release 1.7 layout, the picture the same as that of release 1.6.
+The pinout and the floorplan picture are those of release 1.4, whose pins and cell places releases 1.6 and 1.7
+keep.
 
 The hand-off items are the GDS and the views of `make views` (the scan chain order among them, and in the views of
 the ECO layout the STIL pattern file and its coverage report), the pinout table `doc/pinout.rst` (`make pinout`),
@@ -115,7 +135,10 @@ the per-workload power table `doc/power_table.rst` (`make power-doc`), the IR ma
   own (run record mutants-2).
 - The drop analysis feeds each core rail at its single pin in the DEF, on the west pads, so its figures are
   pessimistic. The LEF view has a pin on every supply bond pad.
-- The kit's extra DRC rules are not part of the whole run, and were not run on the GDS of release 1.6. They passed
+- The sign-off command's DRC does not report the kit's recommended rule TM2.bR, and the own check `make wide-space`
+  stands in for it. The kit's own deck found no marker of it on the GDS of release 1.3, which has two, so it does
+  not (integration notes, Known limits and open items).
+- The kit's extra DRC rules are not part of the whole run, and were not run on the GDS of releases 1.6 and 1.7. They passed
   on the released GDS of release 1.3 and on the final GDS of release 1.4 (drc-extra-4 and drc-extra-5), and earlier on the GDS of release 1.0
   (drc-extra-1) and of an earlier ECO layout of release 1.2 (drc-extra-2).
 - Release 1.4 makes every load of the register ring a read of `link_error`. An error is lost from the flag when the
@@ -140,7 +163,7 @@ with coverage (since RTL freeze) and mutants, every bench run on the RTL with th
 and register enable rules asserted, the idle-line check on a copy of the RTL with the old empty stub code, which
 must fail, the design and bench checks of the ECO's patches on a patched copy, the bench's
 `status_clear` run on the release 1.3 RTL and its `hold_switch` run on the release 1.4 RTL, each of which must fail, the pattern generator, the pattern check and the
-redundancy proof on a small circuit, synthesis with the cell count and the gated-flop share, the flow through detailed placement with the
+redundancy proof on a small circuit, the TopMetal2 spacing check on two small layouts, synthesis with the cell count and the gated-flop share, the flow through detailed placement with the
 spare cells, the placed-design, floorplan and spare checks, the sign-off command's early check of the constraints
 on the placed DEF, the proofs that the synthesized netlist equals the RTL and the placed netlist the synthesized
 one, the scan shift and the four-state reset check. Each check of the project's own runs once on a bad input and
@@ -158,7 +181,7 @@ must fail there.
 | `make scan-shift` | a pattern shifted through each of the 18 chains of a gate-level netlist (`NETLIST=` picks it) |
 | `make reset-check` | four-state simulation from X: no control output unknown after both resets |
 | `make idle-selftest` | the bench's idle run on a copy of the RTL with the empty stub code of release 1.1, which must fail |
-| `make finish` | clock tree, shift-mode hold, routing, hold ECO, GDS with seal ring and fill, the kit's density rules |
+| `make finish` | clock tree, shift-mode hold, routing, hold ECO, the ring's outer TopMetal2 lines moved out, GDS with seal ring and fill, the kit's density rules |
 | `make final` | the routed DEF, the final GDS and the final netlist in `build/final` |
 | `make spare-check` | the spare cells of the final layout by type and cluster, their ties, open outputs, lock and reach (`spare-check-placed` on the placed design) |
 | `make spare-leakage` | the spare cells' leakage at each corner |
@@ -168,14 +191,14 @@ must fail there.
 | `make ir-map` | `doc/ir_map_vdd.png` and `doc/ir_map_vss.png` from the sign-off run's drop data |
 | `make interface-slack` | worst setup and hold slack of each interface, mode and corner, from a sign-off run's layout and parasitics (`SLACK_RUN=`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
-| `make signoff` | release 1.3 from the sources with its own checks, whole sign-off run and IR maps, then the ECO of releases 1.4 and 1.6 with its own checks, its stuck-at patterns and their checks, whole run and IR maps |
+| `make signoff` | release 1.3 with the ring of release 1.7 from the sources, with its own checks, whole sign-off run and IR maps, then the ECO of releases 1.4 and 1.6 on it, which makes release 1.7, with its own checks, its stuck-at patterns and their checks, whole run and IR maps |
 | `make metal-trial` | a metal-only change of five gates onto spare cells, on a copy of the routed layout, in `build/metal_trial` |
 | `make metal-trial-signoff` | the trial's frozen, logic, routing and goal checks against the routed layout |
 | `make eco-sources` | a copy of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench` | design and bench checks of the sign-off command on the patched copy |
 | `make eco-bench-selftest` | the bench's `status_clear` run on the release 1.3 RTL and its `hold_switch` run on the release 1.4 RTL, each of which must fail |
 | `make eco` | the ECO on the routed database of release 1.3, the change of release 1.4 and then that of release 1.6: spares wired, nets routed again, fill, final DEF, netlist and GDS in `build/eco/final` |
-| `make eco-own-checks` | scan shift, reset check, BIST, clock check, spare check with the used spares, power, views and masks of the ECO layout |
+| `make eco-own-checks` | scan shift, reset check, BIST, clock check, spare check with the used spares, power, views, masks and TopMetal2 spacing of the ECO layout |
 | `make eco-signoff` | the whole sign-off run of the ECO configuration `signoff/watton_sf_eco.toml` |
 | `make eco-masks` | the layers and datatypes that differ between the release 1.3 GDS and that of the ECO, which must be metal and via layers |
 | `make mask-diff` | the same between any two GDS files (`MASK_BASE=`, `MASK_NEW=`) |
@@ -186,6 +209,7 @@ must fail there.
 | `make pinout` | `doc/pinout.rst`, the pad table of the final layout, checked against the interface |
 | `make power-doc` | `doc/power_table.rst`, the hand-off power table of a routed power run |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, outside the whole run |
+| `make wide-space` | the kit's recommended TopMetal2 spacing beside a wide line (TM2.bR) on the final GDS, which the sign-off command's DRC does not report (`eco-wide-space` for the ECO's GDS) |
 | `make enable-rules` | every bench run on the RTL with the clock-gate and register enable rules of the specification asserted |
 | `make atpg` | stuck-at patterns of the ECO's final netlist in `build/atpg`: STIL file, fault list and coverage report |
 | `make atpg-selftest` | the pattern generator on a small circuit with one redundant term, which it must prove redundant |
@@ -209,6 +233,7 @@ with the same ECO layout and SIGNOFF PASS for both of its configurations (run re
 | 1.3 | bcfa05f | the layout of release 1.3, with the spare cells | release-1.3 |
 | 1.4 | cb22db2 | the layout of release 1.3, then the metal-only ECO of release 1.4 on its routed database | release-1.4 |
 | 1.5 | 2e7cd70 | as for release 1.4, then the stuck-at patterns of its netlist and their checks | release-1.5 |
+| 1.6 | acc6358 | as for release 1.5, with the ECO step of release 1.6 after that of release 1.4 | release-1.6 |
 
 The machine needs the sign-off command `signoff`, which is the project's sign-off and is not part of this
 repository, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with ABC, KLayout, Verilator, g++, ImageMagick (`magick`, for the
