@@ -449,3 +449,13 @@ cause, fix and figures.
      - pass
      - 861,677 um2
      - signoff-9
+   * - release-1.7
+     - 075c9bf (tag ``v1.7``), clean checkout
+     - release 1.3 with the ring of release 1.7, then the ECO of releases 1.4 and 1.6 with its stuck-at patterns: SIGNOFF PASS for both, the same files as signoff-9, TM2.bR own check clean, 78 min
+     - +0.191
+     - 0.00
+     - +0.062 fast
+     - 0
+     - pass
+     - 861,677 um2
+     - release-1.7

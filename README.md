@@ -28,6 +28,12 @@ TM2.bR, so the own check `make wide-space` (`eco-wide-space` for the ECO layout)
 markers of 2.00 um, at (1239.84, 335.76) and (1239.84, 2143.92), on the GDS of releases 1.3 and 1.6, and none on
 either layout of release 1.7.
 
+Release 1.7 is commit 075c9bf (tag `v1.7`). `make signoff` in the main checkout at 7355c40, which has the same
+sources (run record signoff-9), gave **SIGNOFF PASS** for `watton_sf` (30 passed) and for `watton_sf-eco` (31
+passed, frozen 10 of 10, goals 8 of 8), and ran once more from a clean checkout of 075c9bf (run record
+release-1.7, 78 min) with the same results and byte-equal final files (release 1.7 GDS 412d9498). Exit status 2
+comes from the partial-load ratio alone.
+
 Release 1.6 is a metal-only change of release 1.4: a crossing is written into the latency ring only if
 `traffic_hold` was 0 and no BIST run was in progress in the crossing's own S2 slot, in which it takes the rest of
 its configuration (Watton-SF interface, Register ring; Watton-SF specification, Trigger path). A hold therefore
@@ -72,7 +78,7 @@ Release 1.2 (commit c9cb4d8, tag `v1.2`) is a functional ECO on the routed datab
 Each stays buildable from its commit (Earlier releases, below). The figures of release 1.2 beside those of 1.3
 are in run record signoff-8.
 
-| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.6: eco-5 (70caf9b) and release-1.6 (v1.6, acc6358) | Release 1.7: signoff-9 and signoff-9-eco (7355c40) |
+| Target | Limit | Release 1.3: signoff-8 (234889a) and release-1.3 (v1.3, bcfa05f) | Release 1.6: eco-5 (70caf9b) and release-1.6 (v1.6, acc6358) | Release 1.7: signoff-9 and signoff-9-eco (7355c40) and release-1.7 (v1.7, 075c9bf) |
 |---|---|---|---|---|
 | Setup, every mode, slow corner, 5% OCV | 0 | +0.191 ns (func and bist), +7.124 ns (shift) | +0.191 ns (func and bist), +7.124 ns (shift) | the same |
 | Setup at a register's D pin or a macro input, func, slow corner | 0 | +0.635 ns (signoff-8 layout, `make interface-slack`) | +0.635 ns (eco-5); the paths of release 1.4 +5.891 ns and of release 1.6 +2.003 ns | the same |
